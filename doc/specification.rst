@@ -1,0 +1,676 @@
+Brocket-RDOQ specification
+==========================
+
+Brocket-RDOQ is a run-level rate-distortion-optimized quantization (RDOQ)
+engine for AVS2 and AVS3 encoders. It takes transform coefficients from the
+transform block, chooses the level of every coefficient with a four-state
+trellis over run contexts, and sends the levels to the entropy coder and the
+RD cost of each transform unit (TU) to mode decision. It is one flat hard
+block in ASAP7, clocked at 900 MHz. The encoder chip carries four copies, one
+per encoding core.
+
+This document is the plan of record. The ports, packets and tables that you
+see from outside are listed in :doc:`interface`; this document defines what
+the block computes, how it is built, and how it is laid out.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Overview
+--------
+
+A TU of 4x4, 8x8, 16x16 or 32x32 coefficients arrives on the coefficient bus,
+four signed 16-bit values a beat. ``coef_ingress`` registers the pins and
+parses packets. ``tu_distributor`` hands each TU to the next of ``LANES``
+lanes in round-robin order. Each lane stores the TU in one half of its
+256x128 buffer macro, runs the trellis over it coefficient group (CG) by CG
+in reverse scan order, writes the chosen levels back over the coefficients,
+and decides the last CG of the TU. ``level_merge`` then streams the levels
+and the TU cost out in arrival order.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - module
+     - count
+     - job
+   * - ``coef_ingress``
+     - 1
+     - pin registers, skid buffer, packet parsing, padding and discard of
+       malformed TUs, configuration drain
+   * - ``cfg_regs``
+     - 1
+     - lambda table, quantizer scales, configuration broadcast to the lanes,
+       status word
+   * - ``tu_distributor``
+     - 1
+     - round-robin lane choice and beat forwarding to the lane columns
+   * - ``lane``
+     - ``LANES``
+     - one TU at a time through the trellis; holds the six units below
+   * - ``lane_buffer_ctrl``
+     - per lane
+     - buffer halves, port schedule, CG staging, level write-back, level
+       read-out with zeroing
+   * - ``quantizer``
+     - per lane
+     - levels Lf and Lc, distortions, escape rates, choice of L*
+   * - ``rate_ctx``
+     - per lane
+     - one rate-table read per coefficient, ahead of the trellis
+   * - ``rdoq_trellis``
+     - per lane
+     - branch costs, add-compare-select (ACS), survivors, traceback, CG records
+   * - ``group_decision``
+     - per lane
+     - last CG, zero mask, last position and TU cost from the CG records
+   * - ``level_merge``
+     - 1
+     - serves the lanes in TU order on the level and cost buses, status words
+   * - ``rst_sync``, ``clk_gate``
+     - wrappers
+     - reset synchronizer and integrated clock gate (ICG) cell
+   * - ``sram_coef_buf``, ``sram_rate_table``, ``sram_cost_rec``
+     - wrappers
+     - the three macros of a lane
+
+Sizing
+~~~~~~
+
+The lane count is the parameter ``LANES`` of ``brocket_rdoq``, 3 or 4. A lane
+takes one coefficient a cycle. At four lanes and 0.9 coefficients per cycle
+per lane, both buses run at 90% of their beat rate. The count chosen at the
+first synthesis, with the cell and flop counts behind it, is recorded in
+``runs/``.
+
+Arithmetic
+----------
+
+All quantities are unsigned integers unless stated. ``>>`` is a right shift
+that discards bits (floor division by a power of two). ``sat16(x)`` is
+``min(x, 65535)``. Each TU carries two values that ``coef_ingress`` looks up
+when the TU starts: ``scale``, the quantizer scale of its QP, and
+``lambda``, the entry ``coef_lambda_idx`` of the lambda table. Both are 16
+bits. A QP above 63 is out of range; the TU is processed with QP 63 and is
+counted as malformed.
+
+Quantizer
+~~~~~~~~~
+
+For a coefficient ``c`` (signed 16 bits):
+
+.. code-block:: text
+
+   a    = min(|c|, 32767)                 15 bits
+   p    = a * scale                       31 bits
+   Lf   = min(p >> 16, 4095)              rounded down
+   Lc   = min((p + 32768) >> 16, 4095)    rounded
+   sq(e)  = 65535 if e >= 256, else e * e
+   D(L)   = sq(|p - L * 65536| >> 10)     distortion of level L
+   E(L)   = 0 if L = 1, else 8 * (2 * floor(log2(L - 1)) + 1)   escape rate
+   J(L)   = D(L) + ((lambda * E(L)) >> 8)
+
+Distortion is in units of (1/64 level)^2 and rates are in 1/8 bit, so
+``lambda`` carries 8 fractional bits. ``D(0) = sq(p >> 10)``.
+
+The nonzero candidates are ``Lf`` when ``Lf >= 1``, and ``Lc`` when
+``Lc >= 1`` and ``Lc != Lf``. ``L*`` is the candidate with the least
+``J(L)``; on a tie the smaller level wins. When ``Lc = 0`` there is no
+candidate, ``L* = 0``, and the coefficient's flag ``nz`` is 0. The class of
+a coefficient is ``min(L*, 3)``. The sign of a level is the sign of ``c``.
+
+The final RTL drop adds a third candidate, ``Lf - 1`` when ``Lf >= 2``. It
+enters the choice of ``L*`` with the same rule, and nothing after ``L*``
+changes.
+
+Scan orders
+~~~~~~~~~~~
+
+A TU of width ``W`` holds ``N = (W/4)^2`` CGs (1, 4, 16 or 64). CG ``g`` is
+numbered in raster order, ``g = cg_row * W/4 + cg_col``. Inside a CG,
+coefficient ``(r, c)`` has raster index ``4r + c``, and the scan is the 4x4
+zig-zag order:
+
+.. code-block:: text
+
+   scan position i :  0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
+   raster index    :  0  1  4  8  5  2  3  6  9 12 13 10  7 11 14 15
+
+The trellis processes CGs from ``g = N - 1`` down to 0, and inside a CG the
+reverse index ``k = 0 .. 15`` steps through scan positions ``i = 15 - k``.
+
+Rates
+~~~~~
+
+The rate table of a lane holds 64 words of 64 bits. The word for coefficient
+``k`` is at address ``{k[3:0], cls[1:0]}``, where ``cls`` is the class of
+``L*`` of coefficient ``k - 1`` of the same CG, and 0 for ``k = 0``. A word
+holds eight 8-bit rates:
+
+.. code-block:: text
+
+   R0(s) = word[8s+7 : 8s]          s = 0..3, rate of a zero in context s
+   R1(s) = word[32+8s+7 : 32+8s]    rate of a nonzero in context s
+
+``Rlast[i]`` (16 entries of 8 bits) is the rate of last position ``i`` of a
+CG. ``Rflag0`` and ``Rflag1`` are the rates of the CG flag for a zero CG and
+for a coded one. With ``lr(R) = (lambda * R) >> 8``, the branch costs of
+coefficient ``k`` are:
+
+.. code-block:: text
+
+   B0(s) = sat16(D(0)  + lr(R0(s)))                 zero, started path
+   B1(s) = sat16(D(L*) + lr(R1(s) + E(L*)))         nonzero, started path
+   BS    = sat16(D(L*) + lr(Rlast[15-k] + E(L*)))   first nonzero of a CG
+
+``B1`` and ``BS`` are invalid when ``nz = 0``. Because ``lr`` is taken of
+the whole sum, hardware may add ``lambda * R1(s)`` and ``lambda * E(L*)``
+at full width before the shift.
+
+Trellis
+~~~~~~~
+
+The state of a started path is its run context ``s = 2 sig(n-1) + sig(n)``,
+the significance of the two most recently decided coefficients. A path is
+started once it holds a nonzero coefficient. The all-zero prefix of a CG is
+held apart from the four states as the unstarted cost ``U``, because its
+zeros lie beyond the CG's last position and pay no rate.
+
+At the start of every CG, ``U = 0`` and all four path costs ``P[s]`` are
+invalid. For each ``k`` from 0 to 15:
+
+.. code-block:: text
+
+   U'    = U + D(0)
+   P'[0] = best(P[0] + B0(0), P[2] + B0(2))
+   P'[1] = best(P[0] + B1(0), P[2] + B1(2), U + BS)
+   P'[2] = best(P[1] + B0(1), P[3] + B0(3))
+   P'[3] = best(P[1] + B1(1), P[3] + B1(3))
+
+A sum is valid when both of its terms are. ``best`` returns the valid sum
+with the least value, the earliest listed on a tie, and records the index of
+its choice as the decision of that state (1 bit for states 0, 2 and 3, 2
+bits for state 1). It is invalid when no input is valid. An invalid input
+loses every comparison. Every term is below ``2^16`` and a CG has 16
+coefficients, so ``U`` and every ``P`` stay below ``2^20`` and are plain
+20-bit sums that cannot wrap.
+
+Only ``P'[1]`` compares three inputs. ``U + BS`` does not depend on any path
+cost, so its sum is formed a cycle early and the loop holds one 20-bit add
+and one compare level per state, with the three pairwise compares of state 1
+in parallel.
+
+After ``k = 15``:
+
+- The coded cost ``C`` is the least valid ``P[s]`` (lowest ``s`` on a tie).
+  ``C`` is invalid when no path ever started.
+- The zero cost is ``Z = U``.
+- The traceback starts at the state that gave ``C`` and follows the
+  decisions back from ``k = 15``. The level of coefficient ``k`` is
+  ``sign * L*(k)`` when the state at ``k`` is odd, else 0. It stops at the
+  ``k`` whose state-1 decision was the start input; every coefficient with a
+  smaller ``k`` is 0. The last position of the CG is ``15 - k`` of the start.
+- With ``C`` invalid, every level of the CG is 0 and the last position is 0.
+
+CG record
+~~~~~~~~~
+
+The trellis writes one 64-bit record per CG to the cost-record macro at
+address ``{half, g[5:0]}``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 19:0
+     - ``C``, or ``0xFFFFF`` when invalid (a valid ``C`` is at most
+       16 x 65535 = 1,048,560)
+   * - 39:20
+     - ``Z``
+   * - 59:40
+     - spare, written as 0
+   * - 63:60
+     - last position of the CG in scan order, 0 when ``C`` is invalid
+
+Group decision
+~~~~~~~~~~~~~~
+
+``group_decision`` reads the ``N`` records of a TU in ascending ``g`` and
+chooses the last coded CG ``G``, or no CG at all (``G = -1``). With
+``F0 = lr(Rflag0)``, ``F1 = lr(Rflag1)`` and the last-CG rate
+``LCG(g) = lr(8 * (2 * floor(log2(g + 1)) + 1))``:
+
+.. code-block:: text
+
+   A = 0, Zsum = 0, G = -1, K = 0
+   for g = 0 .. N-1:
+       Zsum = Zsum + Z[g]
+       if C[g] valid and C[g] - Z[g] + LCG(g) + A < K:
+           G = g,  K = C[g] - Z[g] + LCG(g) + A
+       coded[g] = C[g] valid and C[g] + F1 < Z[g] + F0
+       A = A + (coded[g] ? C[g] + F1 - Z[g] : F0)
+   TU cost = Zsum + K
+
+``A`` and ``K`` are signed; 28 bits hold them. The TU cost is the cost of
+the levels sent: the zero cost of every CG after ``G``, the coded cost and
+last-CG rate of ``G``, and for every CG before ``G`` the cheaper of coding
+it with a flag or zeroing it with a flag. It is below ``2^26`` and leaves as
+a 32-bit value.
+
+``lvl_last_pos`` is ``16 G + lastpos[G]``, or 0 when ``G = -1``. The output
+writer sends level 0 for every coefficient of a CG ``g`` with ``g > G``, or
+with ``g < G`` and ``coded[g] = 0``. A TU with ``G = -1`` is all zero, which
+the entropy coder reads from ``lvl_last_pos = 0`` with a zero level at
+position 0.
+
+Ordering and configuration
+--------------------------
+
+TUs and configuration packets take effect strictly in arrival order. Levels
+leave on the level bus, and TU costs and status words on the cost bus, in
+that same order. The distributor gives TU ``t`` to lane ``t mod LANES``,
+waiting for that lane if its buffer has no free half, so the order of both
+buses is the lane order and needs no tags. Status words are the one
+exception: each is queued with the count of TUs that arrived before it, and
+``level_merge`` sends it once that many TU costs have left.
+
+Configuration drain
+~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is held at the skid buffer's output, with
+``coef_ready`` low, until every earlier TU has finished group decision in
+its lane and the distributor holds no beat. Only then is its header taken
+and its payload written. A TU is therefore processed with exactly one set of
+tables, including the lambda weighting of its group decision. Lambda and the
+scale travel with each TU from ``coef_ingress``, and the rate tables,
+last-position rates and CG-flag rates are read only between a TU's first
+trellis step and the end of its group decision. Levels and costs already
+decided wait in the lanes and in ``level_merge`` and are not affected.
+
+The drain costs at most one TU time (about 1,200 cycles at 32x32) per
+configuration packet. Configuration is loaded between pictures, so this is
+not a throughput case.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A malformed packet never stalls the bus for longer than its own padding,
+never shifts the TU order, and increments the malformed count of the status
+word exactly once. ``coef_ingress`` turns every TU into exactly the beat
+count of its ``coef_tu_size`` (4, 16, 64 or 256 beats):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - action
+   * - ``coef_last`` before the count
+     - the rest is padded with zero beats made inside the block
+   * - a beat with ``coef_first`` before the count
+     - the TU is padded, then that beat starts the next packet
+   * - the count reached without ``coef_last``
+     - the TU is complete; later beats are discarded up to and including the
+       one with ``coef_last``, or up to the next beat with ``coef_first``
+   * - ``coef_qp`` above 63
+     - the TU is processed with QP 63
+   * - a beat with no packet open and ``coef_first`` low
+     - discarded; a run of such beats counts once
+   * - an unknown configuration command
+     - consumed up to ``coef_last``
+   * - a configuration packet with too few or too many payload beats
+     - entries are written as they arrive; missing ones keep their value and
+       surplus beats are discarded
+
+Padding beats are generated one a cycle while ``coef_ready`` is low, so a
+TU cut short at beat 200 of 256 holds the bus for 56 cycles.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at its pin. ``rst_sync`` samples it with two
+flops that have no reset of their own, and its output feeds one reset
+register per unit (``coef_ingress``, ``cfg_regs``, ``tu_distributor``,
+``level_merge`` and each lane). Every other flop takes its unit's reset
+synchronously, so every flop can be a mux-D scan flop and the reset nets are
+timed like any other path. The two flops of the synchronizer are the only flops
+kept out of the scan chains.
+
+``coef_ready``, ``lvl_valid`` and ``cost_valid`` are ANDed with the inverse
+of the reset register of ``coef_ingress`` and ``level_merge`` respectively,
+so they are low in every cycle in which that register is set. Every clock
+gate is enabled while its unit's reset register is set, so gated flops see
+the reset edges.
+
+.. list-table:: Reset timing, counted in rising edges of ``clk``
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - edge
+   * - ``rst_n`` low, meeting setup before edge ``e0``
+     - ``e0``: first synchronizer flop
+   * - unit reset registers set
+     - ``e2``
+   * - ``coef_ready``, ``lvl_valid``, ``cost_valid`` low
+     - from ``e2`` on (``e3`` if ``rst_n`` fell inside the setup window of ``e0``)
+   * - every other flop reset
+     - ``e3``
+   * - ``rst_n`` high, meeting setup before edge ``f0``
+     - ``f0``
+   * - unit reset registers clear
+     - ``f2``
+   * - ``coef_ready`` high, first transfer
+     - ``coef_ready`` rises after ``f2``; a beat offered in the cycle after
+       ``f2`` is taken at ``f3``
+
+The minimum reset length is four rising edges of ``clk`` with ``rst_n``
+low. Two edges cover the synchronizer, and the reset register must then be
+set for at least one full cycle so that each ICG latch opens and its flops
+see the reset at the next edge. Every pipeline, FIFO, counter and handshake
+is cleared by that single reset edge, because every control flop has a
+synchronous reset. The SRAM contents, the datapath registers behind valid
+bits and the configuration tables are not reset. After a reset the
+configuration tables hold zero (lambda, scales, last-position and flag
+rates) and the rate table holds whatever it held before. A TU processed
+before the rate table is loaded gets the right beat count but undefined
+levels and cost.
+
+A reset in mid-packet discards every beat, TU, level and cost in flight,
+including a beat taken at ``e2``. The buses start again idle, and the
+transform block must restart its packet with ``coef_first``.
+
+Microarchitecture
+-----------------
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane runs one coefficient a cycle. The stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - stage
+     - unit
+     - work
+   * - B
+     - ``lane_buffer_ctrl``
+     - two buffer reads per CG into a double CG register (256 bits each)
+   * - Q1
+     - ``quantizer``
+     - select coefficient ``k`` in reverse scan, ``|c|``
+   * - Q2, Q3
+     - ``quantizer``
+     - 15 x 16 multiply ``p``
+   * - Q4, Q5
+     - ``quantizer``
+     - ``Lf``, ``Lc``, residuals, squares, ``E(L)``, ``lambda * E``
+   * - Q6
+     - ``quantizer``
+     - ``J`` compare, ``L*``, ``nz``, class
+   * - R1, R2
+     - ``rate_ctx``
+     - rate-table address from the class of ``k - 1``, macro read, output
+       register
+   * - T1, T2
+     - ``rdoq_trellis``
+     - ``lambda * R`` for the nine rates, branch sums and saturation
+   * - T3
+     - ``rdoq_trellis``
+     - ACS: the loop
+   * - T4
+     - ``rdoq_trellis``
+     - decisions registered into the survivor store
+   * - T5
+     - ``rdoq_trellis``
+     - traceback of CG ``g`` (16 cycles) while CG ``g - 1`` runs; levels
+       written back; record written
+
+The rate address of coefficient ``k`` needs only the class of ``k - 1``, which
+Q6 gives one cycle earlier, so the read is pipelined ahead of the trellis and
+the loop holds the ACS alone. The ACS loop has at most 900 ps of data path,
+clock-to-output and setup included, at placement.
+
+The trellis takes one coefficient a cycle with no bubble between CGs, and
+none between TUs when the next TU is already in the other half. A 32x32 TU
+occupies the trellis for 1,024 cycles plus the pipeline fill (under 30
+cycles) and the group decision of the previous TU overlaps it.
+
+Buffer port
+~~~~~~~~~~~
+
+The buffer macro has one read/write port. A word is eight coefficients, two
+rows of one CG: bits 63:0 hold row ``2w`` and bits 127:64 row ``2w + 1``,
+coefficient column ``c`` in bits ``16c + 15 .. 16c`` of its row. The address
+is ``{half, g[5:0], w}``. Levels are written back into the same places as
+13-bit values sign-extended to 16 bits.
+
+.. list-table:: Port load at four lanes, 32x32 TUs
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - client
+     - words a cycle
+     - priority
+   * - trellis read
+     - 0.125
+     - 1 (highest)
+   * - trellis write-back
+     - 0.125
+     - 1
+   * - output read
+     - 0.5
+     - 2
+   * - fill write
+     - 0.5
+     - 3
+
+Fill and output of one half never overlap. The fill of TU ``t + 1`` runs
+during the trellis of TU ``t``, and the output of TU ``t`` during the
+trellis of TU ``t + 1``, so the port is at most 75% busy in steady state.
+Two-word staging on the fill and output sides absorbs the cycles lost to
+higher priorities. The cost-record macro is shared the same way: the trellis
+writes one record per 16 cycles and has priority over the group decision's
+reads.
+
+Lane interfaces
+~~~~~~~~~~~~~~~
+
+These interfaces are internal, and are stated so that the units can be built
+and tested apart. All are valid/ready with the same transfer rule as the
+ports.
+
+``tu_distributor`` to ``lane``: ``in_free`` (the lane has a free half),
+``in_valid``/``in_ready``, ``in_first``, ``in_last``, ``in_data[63:0]``, and
+with ``in_first``: ``in_tu_size[1:0]``, ``in_scale[15:0]``,
+``in_lambda[15:0]``. The distributor starts a TU on a lane only when
+``in_free`` is high, and sends exactly the TU's beat count.
+
+``cfg_regs`` to every lane: ``cfg_rate_we``, ``cfg_rate_addr[5:0]``,
+``cfg_rate_data[63:0]``; ``cfg_last_we``, ``cfg_last_beat[1:0]``,
+``cfg_last_data[63:0]``. The lane returns ``busy``, high from the first beat
+of a TU until its group decision has finished.
+
+``lane`` to ``level_merge``: ``lvl_valid``/``lvl_ready``, ``lvl_first``,
+``lvl_last``, ``lvl_data[51:0]`` (zeroing applied), and with every beat
+``lvl_tu_size[1:0]`` and ``lvl_last_pos[9:0]``; ``cost_valid``/
+``cost_ready``, ``cost_data[31:0]``.
+
+Inside a lane, ``lane_buffer_ctrl`` hands the CG engine (``quantizer``,
+``rate_ctx``, ``rdoq_trellis``) one CG at a time: ``cg_valid``/``cg_ready``,
+``cg_coef[255:0]`` (raster index ``j`` in bits ``16j + 15 .. 16j``),
+``cg_index[5:0]``, ``cg_half``, ``cg_first`` and ``cg_last`` (first and last
+CG of the TU in processing order), ``cg_lambda[15:0]``, ``cg_scale[15:0]``.
+The engine returns the write-back ``wb_valid``/``wb_ready``,
+``wb_level[207:0]`` (raster index ``j`` in bits ``13j + 12 .. 13j``),
+``wb_index``, ``wb_half``, and the record ``rec_valid``/``rec_ready``,
+``rec_data[63:0]``, ``rec_index``, ``rec_half``, ``rec_last`` (the TU's last
+record). ``group_decision`` starts on ``rec_last``.
+
+Flop count
+~~~~~~~~~~
+
+.. list-table:: Flops per unit (plan; the first synthesis replaces it)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - unit
+     - flops
+     - main contents
+   * - ``coef_ingress``
+     - 300
+     - pins, skid, parser
+   * - ``cfg_regs``
+     - 1,400
+     - lambda (256), scales (1,024), status
+   * - ``tu_distributor``
+     - 400
+     - two pipeline stages toward the lanes
+   * - ``level_merge``
+     - 300
+     - pins, lane select, status queue
+   * - ``lane`` (each)
+     - 3,700
+     - port registers and staging 1,000, CG registers 512, quantizer 350,
+       rates 250, trellis 900, survivors and levels 500, group decision 200
+   * - total at four lanes
+     - 17,200
+     -
+
+Clocks, reset and test
+----------------------
+
+The block has one clock, ``clk``, at 1.111 ns in the functional mode
+``func`` and 10 ns in the scan shift mode ``shift``. Its pin is at the middle
+of the east edge. One tree drives every register and every SRAM clock pin.
+The SRAM clock pins are taken off the net before the tree is built and hung
+on the register tree afterwards, so the macros are clocked with their
+neighbouring flops rather than on a separate early tree. Clock wires are
+estimated on M5, and the trunk nets get a double-width, double-spacing rule.
+
+Clock gates are ICG cells behind ``clk_gate``: one per lane, closed while
+the lane is idle, and the wide register banks that synthesis gates by their
+load enables. The test enable of every gate is ``scan_en``.
+
+Scan is full: every flop except the two synchronizer flops is a mux-D scan
+flop. Synthesis maps to plain flops, the flow swaps them for ``SDFH`` scan
+flops after the floorplan, and stitches 16 chains by location after the first
+global placement, balanced in length, spread over the lane columns and the
+west strip. ``SDFH`` has only an inverting output, so the chains invert at
+each flop. ``scan_in[15:0]`` and ``scan_out[15:0]`` are RTL ports, with
+``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as high as it is wide, with the long
+edge west. Its size gives 51% utilization (cells, taps and macros over the
+core) at RTL freeze, from the synthesized netlist of the first synthesis.
+
+.. code-block:: text
+
+        +--+----------------+----------------+----------------+----------------+
+        |  | slot | buffer  | slot | buffer  | slot | buffer  | slot | buffer  |
+        |W |      | 256x128 |      | 256x128 |      | 256x128 |      | 256x128 |
+        |e |      +---------+      +---------+      +---------+      +---------+
+        |s |  staging, quantizer    ...                                        |
+        |t |  trellis, room for the third candidate                            | clk
+        |  |                                                                   |
+        |s |  group   | rate  |                                                |
+        |t |  decision| 64x64 |                                                |
+        |r |          +-------+                                                |
+        |p |          | cost 128x64    ...                                     |
+        +--+--------lane 0---------+-----lane 1-----+--lane 2--+----lane 3-----+
+
+- A west strip, about 14 um wide and free of macros, holds the pin
+  registers, ``coef_ingress``, ``tu_distributor``, ``cfg_regs`` and
+  ``level_merge``.
+- The lane columns lie east of the strip, lane 0 nearest it, each the rest
+  of the width divided by ``LANES``.
+- The buffer macro stands at the north edge of its column, R0, pins facing
+  west into a slot that holds only its port registers and their hold
+  buffers. Write assembly, read staging and the port schedule sit at the
+  north end of the middle band, about 600 flops a lane at most.
+- The cost macro sits at the south edge with the rate macro on top of it,
+  both R0 with pins west. ``group_decision`` sits beside the rate macro.
+- The middle band holds the datapath: buffer staging and quantizer toward
+  the buffer, the trellis in the middle, with room beside the ACS for the
+  final drop's third candidate.
+- Macros keep a 2 um halo and sit flush with the die edge, since rows under
+  14 um beside a macro get no taps.
+
+Pin order
+~~~~~~~~~
+
+The three buses use the west edge, north to south: the coefficient bus, the
+level bus, then the cost bus. Within each bus the handshake and sideband
+pins come first, then every bit of position 0, position 1, position 2 and
+position 3 (the cost bus has no positions and lists ``cost_data`` from bit
+0). ``clk`` and ``rst_n`` are on the east edge, ``scan_en``, ``scan_in`` and
+``scan_out`` on the south edge. The order is kept in ``flow/pin_order.txt``,
+which the floorplan script reads; neither the base nor the final revision
+may change it.
+
+Power
+-----
+
+M1 and M2 rails follow the rows. M5 (vertical) and M6 (horizontal) straps
+cover the core and the macros, whose M4 pins join M5. Narrow, sparse M7
+straps join M6 to M8. M8 and M9 form the top mesh, and M9 carries the
+block's power pins. The static drop is judged with the chip's bumps as
+sources, one bump per rail every 50 um, each modelled as feed points on the
+M9 straps under a 16 um pad. The limit is 3% of the typical corner's 0.7 V,
+21 mV on each rail. The macros count 3.0 mW (256x128), 0.8 mW (128x64) and
+0.6 mW (64x64) each, 17.6 mW at four lanes, on top of the logic's power from
+the workload run.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - period, ``func``
+     - 1,111 ps at SS, 0.63 V, 100 C
+   * - period, ``shift``
+     - 10,000 ps
+   * - setup and hold uncertainty
+     - 33 ps and 8 ps
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAM views, which are
+       typical only
+   * - ``coef_`` inputs and ``coef_ready``
+     - 440 ps outside the block, from the mean clock arrival
+   * - ``lvl_`` outputs and ``lvl_ready``
+     - 440 ps
+   * - ``cost_`` outputs and ``cost_ready``
+     - 610 ps
+   * - driver and load of every port
+     - ``BUFx2_ASAP7_75t_L``, 4 fF
+   * - ACS loop
+     - 900 ps of data path at placement
+
+Every port is registered with no logic between the pin and the first flop,
+apart from the ready path of a skid buffer and the reset AND of the three
+handshake outputs. SRAM clock-to-output is 218 ps at the typical corner, so
+every macro output is registered before any logic and every macro input
+comes from a flop in its slot.
+
+In ``shift`` only the scan chains and ``scan_en`` move. The shift budgets
+give the tester 40% of the 10 ns period on each side: ``scan_in`` and
+``scan_en`` arrive 4,000 ps after the clock, ``scan_out`` is taken 4,000 ps
+before the next edge. The functional ports are held in ``shift`` with the
+same 40% budgets, so that no path is left unconstrained.
+
+``rst_n`` is asynchronous at its pin. Its path to the first synchronizer
+flop is bounded by a maximum delay of one ``func`` period, with no hold
+check.
