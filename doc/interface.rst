@@ -227,6 +227,15 @@ packet has. The bus is never stalled beyond the padding of a short TU.
      - the beats received are written; the other entries keep their values
    * - a configuration packet with too many payload beats
      - surplus beats are discarded up to ``coef_last``
+   * - a configuration packet cut short by ``coef_first``
+     - the entries received are kept
+   * - a status packet with payload beats
+     - the status word is queued; the packet counts in later status words
+
+A TU that reaches its beat count without ``coef_last`` is malformed even
+when the next beat carries ``coef_first``. A run of stray beats ends only at
+a beat with ``coef_first``, not at ``coef_last``. The status word queued by
+a packet does not count that packet itself.
 
 Ordering and shared resources
 -----------------------------
@@ -267,7 +276,9 @@ Reset
 From the second rising edge after ``rst_n`` is seen low (the third if it
 fell inside a setup window), ``coef_ready``, ``lvl_valid`` and
 ``cost_valid`` are low until the reset ends. Every packet, level and cost in
-flight is lost, and the next packet must start with ``coef_first``. After
+flight is lost, and the next packet must start with ``coef_first``. A reset
+in the middle of a rate-table packet leaves the table partly written, so
+reload the rate table after any reset that can interrupt one. After
 ``rst_n`` rises, ``coef_ready`` rises after the second rising edge at which
 ``rst_n`` is seen high, and a beat offered from then on is taken at the
 next edge. The control outputs ``coef_ready``, ``lvl_valid``,

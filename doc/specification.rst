@@ -401,7 +401,8 @@ A lane runs one coefficient a cycle. The stages are:
      - work
    * - B
      - ``lane_buffer_ctrl``
-     - two buffer reads per CG into a double CG register (256 bits each)
+     - two buffer reads per CG into a 256-bit CG register, which the
+       quantizer copies when it takes the CG
    * - Q1
      - ``quantizer``
      - select coefficient ``k`` in reverse scan, ``|c|``
@@ -439,8 +440,9 @@ clock-to-output and setup included, at placement.
 
 The trellis takes one coefficient a cycle with no bubble between CGs, and
 none between TUs when the next TU is already in the other half. A 32x32 TU
-occupies the trellis for 1,024 cycles plus the pipeline fill (under 30
-cycles) and the group decision of the previous TU overlaps it.
+occupies the trellis for 1,024 cycles plus the pipeline fill, and the
+last record leaves 44 cycles after the last CG is taken. The group decision
+of one TU overlaps the trellis of the next.
 
 Buffer port
 ~~~~~~~~~~~
@@ -475,7 +477,9 @@ Fill and output of one half never overlap. The fill of TU ``t + 1`` runs
 during the trellis of TU ``t``, and the output of TU ``t`` during the
 trellis of TU ``t + 1``, so the port is at most 75% busy in steady state.
 Two-word staging on the fill and output sides absorbs the cycles lost to
-higher priorities. The cost-record macro is shared the same way: the trellis
+higher priorities. The output side holds five words, because a read takes
+about six cycles from request to staging and the trellis can hold the port
+for four cycles per CG. The cost-record macro is shared the same way: the trellis
 writes one record per 16 cycles and has priority over the group decision's
 reads.
 
@@ -507,11 +511,13 @@ Inside a lane, ``lane_buffer_ctrl`` hands the CG engine (``quantizer``,
 ``cg_coef[255:0]`` (raster index ``j`` in bits ``16j + 15 .. 16j``),
 ``cg_index[5:0]``, ``cg_half``, ``cg_first`` and ``cg_last`` (first and last
 CG of the TU in processing order), ``cg_lambda[15:0]``, ``cg_scale[15:0]``.
-The engine returns the write-back ``wb_valid``/``wb_ready``,
-``wb_level[207:0]`` (raster index ``j`` in bits ``13j + 12 .. 13j``),
-``wb_index``, ``wb_half``, and the record ``rec_valid``/``rec_ready``,
-``rec_data[63:0]``, ``rec_index``, ``rec_half``, ``rec_last`` (the TU's last
-record). ``group_decision`` starts on ``rec_last``.
+The engine returns the write-back ``wb_valid``, ``wb_level[207:0]``
+(raster index ``j`` in bits ``13j + 12 .. 13j``), ``wb_index``,
+``wb_half``, and the record ``rec_valid``, ``rec_data[63:0]``,
+``rec_index``, ``rec_half``, ``rec_last`` (the TU's last record). Both are
+single-cycle pulses with no ready, at most one of each per 16 cycles, since
+the trellis has the highest priority on both macro ports. They leave 44
+cycles after their CG was taken. ``group_decision`` starts on ``rec_last``.
 
 Flop count
 ~~~~~~~~~~

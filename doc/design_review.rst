@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. A second review of the plan added three
+cases (SR-1 to SR-3). Every finding below is fixed in
+:doc:`specification` and has a bench run or a layout run that covers it.
+Bench runs are named by their plusargs (``test=levels``); layout runs are
+recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - Modular 24-bit path costs with "largest cost" for unreachable states
+       wrap at the first coefficient of a CG, so a path that does not exist
+       wins; lambda times rate overflows the compare window; a coefficient
+       that rounds to 0 has no nonzero branch to mark.
+     - high
+     - A valid bit per state, invalid nonzero branches when there is no
+       candidate, branch costs saturated at 16 bits, plain 20-bit path costs.
+     - ``test=extremes`` (maximum lambda and rates, flat and extreme rate
+       tables, CGs that round to 0); the trellis assertion that a chosen
+       predecessor is valid.
+   * - DR-02
+     - Three 24-bit costs and a position need 76 bits in a 64-bit record;
+       a saturated CG cost wraps and the TU cost is short by ``2^24``.
+     - high
+     - Three 20-bit fields and a 4-bit position; CG costs below ``2^20``;
+       TU cost below ``2^26``.
+     - ``test=extremes`` (a 32x32 TU with saturated branches everywhere),
+       cost checked bit for bit against the model.
+   * - DR-03
+     - Rate reads addressed by the rounded level of the previous coefficient
+       price a different context than the level sent.
+     - medium
+     - Address by the class of ``L*`` of the previous coefficient; zero
+       contexts of every word hold the class-0 rates.
+     - ``test=levels`` (``Lc`` and ``L*`` in different classes), TU cost
+       checked against the model.
+   * - DR-04
+     - State 0 mixed "before the last position" with "inside a run", so
+       uncoded zeros paid rate and the last position could not be read from
+       the survivors.
+     - medium
+     - The all-zero prefix is held apart as the unstarted cost ``U``; the
+       first nonzero pays the last-position rate (SR-1 replaced the started
+       bit of the plan).
+     - ``test=levels`` (one nonzero coefficient at each reverse index); the
+       ACS path at placement and after routing, in ``runs/``.
+   * - DR-05
+     - A level kept by its CG's trellis after the TU's last CG was sent
+       after ``lvl_last_pos``, contradicting it and the TU cost.
+     - high
+     - The group decision hands the writer the last CG and a mask of CGs
+       coded as zero; the writer zeroes them and every later CG.
+     - Bench assertion that no nonzero level follows ``lvl_last_pos``;
+       ``test=levels`` (an isolated small level in a late CG).
+   * - DR-06
+     - An asynchronously asserted reset reached synchronous-reset flops over
+       an untimed path, and a handshake completed into a resetting skid
+       buffer.
+     - high
+     - Synchronous assertion and release through ``rst_sync``, timed unit
+       reset registers, and the three handshake outputs ANDed with the
+       reset register of the logic behind them.
+     - ``test=reset`` (``rst_n`` at several offsets in a cycle, with traffic,
+       and an access in the first cycle after reset); the four-state
+       simulation of the control outputs after reset.
+   * - DR-07
+     - A lane whose clock gate was closed at reset kept stale state in its
+       gated flops.
+     - high
+     - Every clock gate is enabled while its unit's reset register is set;
+       the minimum reset length counts the gate's latch.
+     - Every bench run starts with a reset of exactly the minimum length,
+       and the gate-level runs start from random and all-ones states.
+   * - DR-08
+     - A TU that ended early or ran long made the lane read another TU's
+       groups, or shifted the TU order.
+     - high
+     - ``coef_ingress`` pads short TUs and discards surplus beats, so every
+       TU has exactly its beat count; the packet is counted in the status
+       word.
+     - ``test=malformed`` (short, long and unterminated TUs and unknown
+       commands while every lane is busy and both sinks stall).
+   * - DR-09
+     - The buffer port slot between halos has 864 um2 of rows for about
+       590 um2 of cells before growth.
+     - high
+     - Only the macro's port registers and hold buffers go in the slot;
+       staging moves to the north end of the middle band.
+     - Placement density map of the slots and global-route overflow at the
+       slot mouths, in ``runs/``.
+   * - DR-10
+     - The named registers alone exceed the flop count assumed for the
+       outline and cell count.
+     - medium
+     - A per-unit flop table; the outline and ``LANES`` come from the first
+       synthesis.
+     - First synthesis, in ``runs/``.
+   * - DR-11
+     - The final netlist at 55% in the base outline packs the lane columns
+       to 59 to 68% and can cost the ACS loop its margin in legalization.
+     - medium
+     - Room beside each ACS; the final netlist is trial-placed in the base
+       outline before the outline is frozen.
+     - Trial placement of the final netlist in the base outline, in
+       ``runs/``.
+   * - DR-12
+     - M6 and M8 are both horizontal, so the grid joined them only under
+       M9; with one feed point per bump the drop nearly reached 3%.
+     - medium
+     - Narrow M7 straps join M6 and M8; each bump is modelled as feed
+       points under a 16 um pad; power from the workload run.
+     - The sign-off drop check with bump-site sources, in ``runs/``.
+   * - SR-1
+     - A CG whose best choice is all zero: a started path overwrites the
+       unstarted one in state 0 (230 against 210 at reverse index 2), and
+       the all-zero cost of the record no longer exists, so an isolated
+       coefficient that should be dropped is coded.
+     - high
+     - The unstarted cost ``U`` is accumulated outside the four states and
+       recorded as ``Z``; state 1 compares the start branch ``U + BS`` as a
+       third input; state 0 holds started paths only.
+     - ``test=levels`` (the 230/202/4 case of a small coefficient at reverse
+       index 0); the model follows the corrected trellis.
+   * - SR-2
+     - A TU with ``coef_qp`` above the supported range was consumed and
+       dropped, so the next TU's levels and cost were taken as its own and
+       every later TU was off by one.
+     - high
+     - The TU is processed with QP 63 and counted as malformed; only
+       configuration packets are ever discarded.
+     - ``test=malformed`` (QP 64 and 127 among TUs, order checked on both
+       buses).
+   * - SR-3
+     - A lambda reload taking effect when the last TU had left the trellis
+       changed the lambda of that TU's group decision.
+     - medium
+     - A configuration packet waits until every earlier TU has finished
+       its group decision; lambda and scale travel with each TU.
+     - ``test=config`` (a lambda load directly after a 32x32 TU).
