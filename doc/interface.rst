@@ -247,9 +247,10 @@ Ordering and shared resources
    * - requests that meet
      - outcome
    * - a configuration packet after TUs in flight
-     - ``coef_ready`` stays low on the header until every earlier TU has
-       finished its group decision. Earlier TUs see only the old tables,
-       later TUs only the new ones.
+     - the header waits inside the block until every earlier TU has
+       finished its group decision, and ``coef_ready`` falls once the header
+       and at most two later beats are taken. Earlier TUs see only the old
+       tables, later TUs only the new ones.
    * - a rate-table write against trellis reads
      - never meet: writes happen only during the drain
    * - a status packet among TUs

@@ -281,9 +281,11 @@ exception: each is queued with the count of TUs that arrived before it, and
 Configuration drain
 ~~~~~~~~~~~~~~~~~~~
 
-A configuration packet is held at the skid buffer's output, with
-``coef_ready`` low, until every earlier TU has finished group decision in
-its lane and the distributor holds no beat. Only then is its header taken
+A configuration packet is held at the skid buffer's output until every
+earlier TU has finished group decision in its lane and the distributor holds
+no beat. The header and at most two beats behind it enter the three-entry
+skid buffer before ``coef_ready`` falls, because ``coef_ready`` comes from a
+flop. Only then is its header taken
 and its payload written. A TU is therefore processed with exactly one set of
 tables, including the lambda weighting of its group decision. Lambda and the
 scale travel with each TU from ``coef_ingress``, and the rate tables,
@@ -373,8 +375,8 @@ low. Two edges cover the synchronizer, and the reset register must then be
 set for at least one full cycle so that each ICG latch opens and its flops
 see the reset at the next edge. Every pipeline, FIFO, counter and handshake
 is cleared by that single reset edge, because every control flop has a
-synchronous reset. The SRAM contents, the datapath registers behind valid
-bits and the configuration tables are not reset. After a reset the
+synchronous reset. The SRAM contents and the datapath registers behind valid
+bits are not reset. After a reset the
 configuration tables hold zero (lambda, scales, last-position and flag
 rates) and the rate table holds whatever it held before. A TU processed
 before the rate table is loaded gets the right beat count but undefined

@@ -1,0 +1,19 @@
+// Reset synchronizer
+
+module rst_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic [1:0] sync_q;
+
+  // Sample the pin with two flops that have no reset of their own
+  always_ff @(posedge clk) begin
+    sync_q[0] <= rst_n;
+    sync_q[1] <= sync_q[0];
+  end
+
+  assign rst = ~sync_q[1];
+
+endmodule
