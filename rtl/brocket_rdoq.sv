@@ -1,7 +1,7 @@
 // Brocket-RDOQ top
 
 module brocket_rdoq #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        coef_valid,
   output logic        coef_ready,

@@ -8,7 +8,7 @@ module brocket_rdoq_tb;
   import rdoq_stimulus_pkg::*;
 
   // The block is built with its default lane count, which the workload figure divides by
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Run options
   real         period_ns = 1.111;

@@ -1,0 +1,53 @@
+# Scan flop swap
+
+set scan_en_term [$block findBTerm scan_en]
+if {$scan_en_term eq "NULL" || [$scan_en_term getNet] eq "NULL"} {
+    error "port scan_en is missing or unconnected"
+}
+set scan_en_net [$scan_en_term getNet]
+
+# Replace plain flops by SDFH
+# Both have only QN, so the logic keeps its polarity. The synchronizer
+# flops stay plain and out of the chains.
+set swapped 0
+set excluded {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+        continue
+    }
+    if {![regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
+        continue
+    }
+    if {[regexp $::env(SCAN_EXCLUDE) [$inst getName]]} {
+        lappend excluded [$inst getName]
+        continue
+    }
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+        error "flop [$inst getName] is a $master_name, which has no scan replacement"
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    [$inst findITerm SE] connect $scan_en_net
+    incr swapped
+}
+
+# Check the exclusions
+puts "scan swap: $swapped flops replaced, [llength $excluded] kept plain"
+foreach name $excluded {
+    puts "  kept plain: $name"
+}
+if {[llength $excluded] != $::env(SCAN_EXCLUDE_COUNT)} {
+    error "expected $::env(SCAN_EXCLUDE_COUNT) synchronizer flops, found [llength $excluded]"
+}
