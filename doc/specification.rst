@@ -524,32 +524,65 @@ cycles after their CG was taken. ``group_decision`` starts on ``rec_last``.
 Flop count
 ~~~~~~~~~~
 
-.. list-table:: Flops per unit (plan; the first synthesis replaces it)
+.. list-table:: Cells and flops per unit at the first synthesis (``LANES = 3``)
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 20 20 40
 
    * - unit
+     - cells
      - flops
      - main contents
    * - ``coef_ingress``
-     - 300
-     - pins, skid, parser
+     - 1,470
+     - 459
+     - pins, three-entry skid buffer, parser
    * - ``cfg_regs``
-     - 1,400
-     - lambda (256), scales (1,024), status
+     - 1,895
+     - 1,524
+     - lambda (256), scales (1,024), counters, broadcast
    * - ``tu_distributor``
-     - 400
-     - two pipeline stages toward the lanes
+     - 766
+     - 311
+     - skid buffer and one lane stage
    * - ``level_merge``
-     - 300
-     - pins, lane select, status queue
+     - 932
+     - 359
+     - lane select, output skid buffers, status queue
    * - ``lane`` (each)
-     - 3,700
-     - port registers and staging 1,000, CG registers 512, quantizer 350,
-       rates 250, trellis 900, survivors and levels 500, group decision 200
-   * - total at four lanes
-     - 17,200
-     -
+     - 16,000
+     - 4,923
+     - the six units below
+   * - ``rdoq_trellis``
+     - 6,080
+     - 1,274
+     - nine products, ACS, survivors and levels (576 flops)
+   * - ``quantizer``
+     - 2,740
+     - 703
+     - CG copy (256 flops), multiply, squares, ``L*``
+   * - ``lane_buffer_ctrl``
+     - 2,640
+     - 1,408
+     - CG register, fill and output staging, half descriptors
+   * - ``group_decision``
+     - 2,610
+     - 701
+     - record pipeline, coded mask, per-half results
+   * - ``rate_ctx``
+     - 590
+     - 310
+     - rate address, rate output register
+   * - macro slots
+     - 1,130
+     - 383
+     - port and read-data registers of the buffer and record macros
+   * - whole block
+     - 53,749
+     - 17,431
+     - 
+
+The plan had 3,700 flops a lane. The first synthesis found 4,923, so the
+outline and the lane count were set from it (``runs/``).
 
 Clocks, reset and test
 ----------------------
@@ -560,7 +593,9 @@ of the east edge. One tree drives every register and every SRAM clock pin.
 The SRAM clock pins are taken off the net before the tree is built and hung
 on the register tree afterwards, so the macros are clocked with their
 neighbouring flops rather than on a separate early tree. Clock wires are
-estimated on M5, and the trunk nets get a double-width, double-spacing rule.
+estimated on M5, and the trunk nets get a double-spacing rule at minimum
+width. A double-width rule is not possible, because the width table of M4 to
+M7 steps from the minimum width straight to five times it.
 
 Clock gates are ICG cells behind ``clk_gate``: one per lane, closed while
 the lane is idle, and the wide register banks that synthesis gates by their
