@@ -1,0 +1,204 @@
+# Brocket-RDOQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := brocket_rdoq
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+export FLOW_HOME ?= /opt/orfs/flow
+
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Sources, in the order of design.json
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+SRAM_MODELS := $(sort $(wildcard rtl/sram_models/*.v))
+SDC_FILES := constraints/$(TOP).sdc constraints/func.sdc constraints/shift.sdc
+
+include tools/tools.mk
+
+# Handoff between synthesis and the flow
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+FLOW_NETLIST := $(SYNTH_NETLIST)
+FLOW_SDC := $(SYNTH_SDC)
+FLOW_LANES := $(LANES)
+
+include flow/flow.mk
+
+FLOW_RESULTS ?= build/flow
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+# Views that the flow writes beside its databases
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb ;
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb ;
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is
+# redone when an input's content changes and not when only its date does.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp_inputs,$(TOP) $(LANES) $(SYNTH_CLOCK_GATE) $(SYNTH_VERSION),$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES))
+
+# Synthesis writes into run/, and the netlist is copied out only when its
+# content changed, so that the layout stages downstream are not redone for
+# an identical netlist.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "== synthesis of $(TOP), LANES=$(LANES)"
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR)/run LANES=$(LANES) SYNTH_SDC=constraints/func.sdc \
+		SYNTH_RTL="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/run/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/run/synth.log; exit 1; }
+	python3 tools/synth_summary.py $(SYNTH_DIR)/run | tee $(SYNTH_DIR)/summary.txt
+	cmp -s $(SYNTH_DIR)/run/$(TOP).v $@ || cp $(SYNTH_DIR)/run/$(TOP).v $@
+	touch -r $@ $(SYNTH_DIR)/inputs.sha
+
+# The flow reads one self-contained copy of the constraints, with scan_en left free.
+$(SYNTH_DIR)/sdc.sha: FORCE
+	$(call stamp_inputs,,constraints/$(TOP).sdc)
+
+$(SYNTH_SDC): $(SYNTH_DIR)/sdc.sha
+	{ echo "set ::sdc_mode flow"; cat constraints/$(TOP).sdc; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; else mv $@.new $@; fi
+
+# Equivalence
+# The placed netlist is proved equal to the synthesized one, which is proved
+# equal to the RTL, so the two proofs together cover placed netlist and RTL.
+.PHONY: equiv equiv-synth
+equiv: build/equiv/place/pass
+equiv-synth: build/equiv/synth/pass
+
+build/equiv/synth/inputs.sha: FORCE
+	$(call stamp_inputs,$(LANES) $(EQUIV_VERSION),$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES))
+
+build/equiv/place/inputs.sha: FORCE
+	$(call stamp_inputs,$(LANES) $(EQUIV_VERSION),$(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_TOOL_FILES))
+
+build/equiv/synth/pass: build/equiv/synth/inputs.sha $(SYNTH_NETLIST)
+	@echo "== equivalence of the synthesized netlist with the RTL"
+	rm -f $@
+	LANES=$(LANES) $(EQUIV_RUN) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/run/hints $(@D)/run $(RTL_FILES)
+	touch $@
+
+build/equiv/place/pass: build/equiv/place/inputs.sha build/equiv/synth/pass $(PLACED_NETLIST)
+	@echo "== equivalence of the placed netlist with the synthesized one"
+	rm -f $@
+	LANES=$(LANES) $(EQUIV_RUN) netlist $(SYNTH_NETLIST) $(PLACED_NETLIST) $(@D)/run
+	touch $@
+
+# Bench in Verilator
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_JOBS ?= 4
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal --output-split 20000 \
+	--output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1"
+
+.PHONY: bench
+bench: $(BENCH_BIN)
+	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	| { failed=0; passed=0; \
+	    while read -r args; do \
+	        name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	        echo "== bench $$name"; \
+	        if $(BENCH_BIN) $$args +period_ns=1.111 +verilator+quiet < /dev/null > $(BENCH_DIR)/$$name.log 2>&1 \
+	            && [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] \
+	            && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	            passed=$$((passed + 1)); \
+	        else \
+	            failed=$$((failed + 1)); tail -5 $(BENCH_DIR)/$$name.log; \
+	        fi; \
+	    done; \
+	    echo "bench: $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]; }
+
+$(BENCH_DIR)/inputs.sha: FORCE
+	$(call stamp_inputs,$(BENCH_TOP) $(BENCH_FLAGS) $(shell verilator --version),$(BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS))
+
+$(BENCH_BIN): $(BENCH_DIR)/inputs.sha
+	@echo "== building the bench"
+	rm -rf $(BENCH_DIR)/obj
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) \
+		--Mdir $(BENCH_DIR)/obj -v $(BENCH_CELLS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# Sign-off
+.PHONY: early signoff signoff-design ci ci-place
+
+early: $(PLACED_DEF)
+	@echo "== early sign-off on $(PLACED_DEF)"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff-design:
+	@echo "== sign-off of the design and the bench"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The project's own checks run after the command, and every one runs even
+# when an earlier one fails.
+OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@echo "== sign-off"
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check ran without a failure"
+
+# Continuous integration
+ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+ci: signoff-design
+	$(MAKE) ci-place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) flow-check
+	@echo "ci: every step passed"
+
+# Four-state check of the control outputs after reset
+XPROP_DIR := build/xprop
+XPROP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: xprop
+xprop:
+	@echo "== four-state check of the control outputs"
+	mkdir -p $(XPROP_DIR)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(XPROP_CELLS) scripts/xprop_tb.sv > $(XPROP_DIR)/files.f
+	$(SIM_RUN) -f $(XPROP_DIR)/files.f $(SIM_TOP) xprop_tb > $(XPROP_DIR)/run.log 2>&1 \
+		|| { grep XPROP $(XPROP_DIR)/run.log; exit 1; }
+	grep XPROP $(XPROP_DIR)/run.log
+
+# SLVT share of the routed layout
+.PHONY: vt-share
+vt-share: $(FINAL_DEF)
+	python3 scripts/check_vt_share.py $(FINAL_DEF)
+
+# Own checks on the routed layout
+include scripts/checks.mk
+
+# Final RTL drop
+include eco/eco.mk

@@ -1,0 +1,4 @@
+# Brocket-RDOQ scan shift mode
+
+set ::sdc_mode shift
+source [file join [file dirname [info script]] brocket_rdoq.sdc]

@@ -1,0 +1,49 @@
+{
+  "top": "brocket_rdoq",
+  "files": [
+    "rtl/clk_gate.sv",
+    "rtl/rst_sync.sv",
+    "rtl/sram_coef_buf.sv",
+    "rtl/sram_rate_table.sv",
+    "rtl/sram_cost_rec.sv",
+    "rtl/quantizer.sv",
+    "rtl/rate_ctx.sv",
+    "rtl/rdoq_trellis.sv",
+    "rtl/group_decision.sv",
+    "rtl/lane_buffer_ctrl.sv",
+    "rtl/lane.sv",
+    "rtl/coef_ingress.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/tu_distributor.sv",
+    "rtl/level_merge.sv",
+    "rtl/brocket_rdoq.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "brocket_rdoq_tb",
+    "files": ["model/rdoq_model_pkg.sv", "tb/rdoq_stimulus_pkg.sv", "tb/brocket_rdoq_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=sizes +seed=1",
+      "+test=mixed +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=malformed +seed=4",
+      "+test=reset +seed=5",
+      "+test=extremes +seed=6",
+      "+test=levels +seed=7",
+      "+test=config +seed=8"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rdoq_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_lane_throughput", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
