@@ -173,7 +173,14 @@ module coef_ingress (
   end
 
   // Split the head beat
-  assign head       = skid_q[skid_rd_ptr_q];
+  // The pointer never reaches 3; the loop keeps synthesis from reading an
+  // undefined fourth entry.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (skid_rd_ptr_q == 2'(i)) head = skid_q[i];
+    end
+  end
   assign head_valid = skid_count_q != 2'd0;
 
   assign head_first      = head[79];

@@ -133,6 +133,10 @@ module lane_buffer_ctrl (
   logic               ofifo_push;
   logic               ofifo_pop;
   logic [103:0]       ofifo_word;
+  logic [103:0]       head_data;
+  logic               head_first;
+  logic               head_last;
+  logic               head_half;
   logic               beat_sub_q;
   logic               beat_load;
   logic               beat_hold;
@@ -503,10 +507,28 @@ module lane_buffer_ctrl (
     end
   end
 
+  // Pick the queue head
+  // The pointer never passes 4; the loop keeps synthesis from reading an
+  // undefined sixth to eighth entry.
+  always_comb begin
+    head_data  = '0;
+    head_first = 1'b0;
+    head_last  = 1'b0;
+    head_half  = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (ofifo_rp_q == 3'(i)) begin
+        head_data  = ofifo_data_q[i];
+        head_first = ofifo_first_q[i];
+        head_last  = ofifo_last_q[i];
+        head_half  = ofifo_half_q[i];
+      end
+    end
+  end
+
   // Hold the first beat of a TU until the queue is full or the whole TU is read.
   // This keeps the beats of a TU back to back on the level bus.
-  assign reads_open = out_active_q && out_half_q == ofifo_half_q[ofifo_rp_q];
-  assign beat_hold  = ofifo_first_q[ofifo_rp_q] && !beat_sub_q && ofifo_count_q != 3'd5 && reads_open;
+  assign reads_open = out_active_q && out_half_q == head_half;
+  assign beat_hold  = head_first && !beat_sub_q && ofifo_count_q != 3'd5 && reads_open;
   assign beat_load  = (!lvl_valid_q || lvl_ready) && ofifo_count_q != 3'd0 && !beat_hold;
   assign ofifo_pop = beat_load && beat_sub_q;
 
@@ -540,8 +562,8 @@ module lane_buffer_ctrl (
       lvl_last_q  <= 1'b0;
     end else if (beat_load) begin
       lvl_valid_q <= 1'b1;
-      lvl_first_q <= ofifo_first_q[ofifo_rp_q] && !beat_sub_q;
-      lvl_last_q  <= ofifo_last_q[ofifo_rp_q] && beat_sub_q;
+      lvl_first_q <= head_first && !beat_sub_q;
+      lvl_last_q  <= head_last && beat_sub_q;
     end else if (lvl_ready) begin
       lvl_valid_q <= 1'b0;
     end
@@ -549,10 +571,10 @@ module lane_buffer_ctrl (
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      lvl_data_q     <= beat_sub_q ? ofifo_data_q[ofifo_rp_q][103:52] : ofifo_data_q[ofifo_rp_q][51:0];
-      lvl_half_q     <= ofifo_half_q[ofifo_rp_q];
-      lvl_tu_size_q  <= size_q[ofifo_half_q[ofifo_rp_q]];
-      lvl_last_pos_q <= last_pos[ofifo_half_q[ofifo_rp_q]];
+      lvl_data_q     <= beat_sub_q ? head_data[103:52] : head_data[51:0];
+      lvl_half_q     <= head_half;
+      lvl_tu_size_q  <= size_q[head_half];
+      lvl_last_pos_q <= last_pos[head_half];
     end
   end
 
