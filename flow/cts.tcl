@@ -62,6 +62,8 @@ foreach inst [$block getInsts] {
 }
 
 # Hang each SRAM clock pin on the leaf of its nearest register
+set sram_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set sram_buffers 0
 foreach entry $sram_clocks {
     lassign $entry iterm root
     if {![dict exists $registers $root]} {
@@ -78,10 +80,30 @@ foreach entry $sram_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "  %s/%s on %s, nearest register %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+
+    # Drive the pin through a buffer of its own from the net above the leaf
+    # A macro clock pin loads 25 fF, which slowed a shared leaf to 103 ps of
+    # slew at the typical corner. The buffer stands in for the leaf buffer,
+    # so the macro is clocked with its neighbouring registers.
+    set feed $best
+    foreach driver_term [$best getITerms] {
+        if {[$driver_term isOutputSignal] && [string match BUF* [[[$driver_term getInst] getMaster] getName]]} {
+            set feed [[[$driver_term getInst] findITerm A] getNet]
+        }
+    }
+    set name "sram_clock_buffer_[incr sram_buffers]"
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set net [odb::dbNet_create $block "sram_clock_net_$sram_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "  %s/%s on %s through %s, nearest register %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$feed getName] $name [expr {$best_distance / 1000.0}]]
 }
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 

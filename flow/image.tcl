@@ -10,10 +10,12 @@ foreach master {fakeram_256x128 fakeregfile_64x64 fakeram7_128x64} {
 }
 read_def $::env(FLOW_IMAGE_DEF)
 
-# Draw cells, macros, pins and the signal metals
+# Draw cells, macros and pins without the upper wires
+# The routed metal hides the placement at this size, so only the first
+# two metals, which show the cells, are drawn.
 set options {}
-foreach layer {M1 M8 M9 V7 V8} {
+foreach layer {M3 M4 M5 M6 M7 M8 M9 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$options $::env(FLOW_IMAGE)
+save_image -resolution 0.3 {*}$options $::env(FLOW_IMAGE)
 puts "wrote $::env(FLOW_IMAGE)"

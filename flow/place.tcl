@@ -4,13 +4,37 @@ source $::env(FLOW_DIR)/setup.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Fence the strip and the lanes
+source $::env(FLOW_DIR)/regions.tcl
+
 # Place globally before the chains exist
 global_placement -density $::env(PLACE_DENSITY)
 
 # Stitch the chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
+assign_regions
 
-# Refine with timing and the chains
+# Buffer every port
+# The three handshake outputs leave an AND with the reset, and rst_n enters
+# the synchronizer flop directly, so without this they meet logic at the pin.
+buffer_ports -inputs -outputs
+assign_regions
+
+# Refine with the chains inside the fences
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# Lift the fences before timing
+# Timing-driven placement and repair add buffers that belong to no region,
+# so the fences go once the cells have found their columns.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Refine with timing
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # Repair slew, load and fanout

@@ -51,3 +51,52 @@ foreach name $excluded {
 if {[llength $excluded] != $::env(SCAN_EXCLUDE_COUNT)} {
     error "expected $::env(SCAN_EXCLUDE_COUNT) synchronizer flops, found [llength $excluded]"
 }
+
+# Tie the test enable of every clock gate to scan_en
+# Synthesis ties SE of the gates that it infers to a constant 0, so the
+# flops behind them would get no clock in shift. The gates written in the
+# RTL already have scan_en.
+set rewired 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set enable [$inst findITerm SE]
+    if {[$enable getNet] eq $scan_en_net} {
+        continue
+    }
+    $enable disconnect
+    $enable connect $scan_en_net
+    incr rewired
+}
+puts "scan swap: $rewired clock gates given scan_en as test enable"
+
+# Remove tie cells left without loads
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [expr {$loads + [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+    if {$loads == 0} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $iterm disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "scan swap: $removed unloaded tie cells removed"
