@@ -129,7 +129,8 @@ row 3; position ``p`` of a beat is column ``p`` of the CG. A TU has 4, 16,
 64 or 256 beats for sizes 0 to 3. The sideband is read only with
 ``coef_first``.
 
-The levels of a TU leave on the level bus in the same order and beat count,
+While ``lvl_ready`` stays high, the beats of one TU leave on consecutive
+cycles. The levels of a TU leave on the level bus in the same order and beat count,
 so position ``p`` of a level beat is column ``p`` of the coefficient beat
 that it answers. The TU's RD cost leaves on the cost bus with
 ``cost_status`` low. A 32-bit cost is below ``2^26``.

@@ -106,6 +106,7 @@ module brocket_rdoq_tb;
   int          status_words = 0;
   int          tus_checked = 0;
   int          stream_beat = 0;
+  bit          levels_contiguous = 1'b0;
   logic [1:0]  stream_size = '0;
   logic [9:0]  stream_last_pos = '0;
   bit          lvl_held = 1'b0;
@@ -353,6 +354,8 @@ module brocket_rdoq_tb;
         if (!(rst_n !== 1'b1 && low_edges == 2))
           model.take_beat(coef_data, coef_first, coef_last, coef_cfg, coef_tu_size, coef_qp, coef_lambda_idx);
       end
+      if (levels_contiguous && stream_beat != 0 && lvl_ready === 1'b1 && lvl_valid !== 1'b1)
+        fail($sformatf("idle cycle inside a TU on the level bus after beat %0d", stream_beat - 1));
       if (lvl_valid === 1'b1 && lvl_ready) check_level_beat();
       if (cost_valid === 1'b1 && cost_ready) check_cost_word();
     end
@@ -449,6 +452,9 @@ module brocket_rdoq_tb;
     stimulus.realistic_tables();
     stimulus.load_tables(1'b1);
     $display("[%0d] workload: 64 back-to-back 32x32 TUs", cycle);
+
+    // Expect the beats of each TU on consecutive cycles, since the sink never stalls
+    levels_contiguous = 1'b1;
     for (int t = 0; t < 64; t++) begin
       qp = 20 + stimulus.below(STIMULUS, 24);
       stimulus.make_coefficients(3, STYLE_REAL, qp);
@@ -465,6 +471,11 @@ module brocket_rdoq_tb;
       throughput = (48.0 * 1024.0) / real'(window_end - window_start) / real'(LANES);
       $display("[%0d] TUs 8 to 56 took %0d cycles", cycle, window_end - window_start);
       $display("FIGURE lane_throughput %0.3f", throughput);
+
+      // Check for bubbles in the trellis
+      // With three lanes the buses never hold the lanes back, so every lane
+      // must run one coefficient a cycle with no bubble between CGs or TUs.
+      if (LANES == 3 && throughput < 0.99) fail($sformatf("lane throughput %0.3f shows bubbles in the trellis", throughput));
     end
   endtask
 
