@@ -5,6 +5,7 @@ PNR           ?= openroad
 PNR_FLAGS     ?= -no_init -exit
 LAYOUT_VIEWER ?= openroad
 KLAYOUT       ?= klayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME     ?= /opt/orfs/flow
 
 # Design and paths
@@ -83,41 +84,79 @@ flow: gds layout-image
 $(FLOW_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.tcl
 	tclsh $<
 
-$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.tcl \
-		$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl $(FLOOR_PIN_ORDER)
+# Content stamps
+# Each stage waits on a stamp that holds the stage's settings and the hashes
+# of its scripts and of the stamp before it. A stamp is rewritten only when
+# that text changes, so a fresh checkout with new file dates redoes nothing.
+$(shell mkdir -p $(FLOW_RESULTS))
+STAGE_PATHS = FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_STAGE FLOW_SETUP
+STAGE_SETTINGS = $(foreach name,$(sort $(filter-out $(STAGE_PATHS),$(filter FLOW_% FLOOR_% SCAN_% PLACE_% CTS_% HOLD_% SETUP_% ROUTE_%,$(.VARIABLES)))),$(name)=$($(name)))
+
+define stage_stamp
+	$(file >$@.new,$(STAGE_SETTINGS))
+	@sha256sum $(1) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+endef
+
+$(FLOW_RESULTS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
+	$(call stage_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.tcl \
+		$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl $(FLOOR_PIN_ORDER))
+
+$(FLOW_RESULTS)/2_pdn.sha: $(FLOW_RESULTS)/1_floorplan.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/pdn.tcl)
+
+$(FLOW_RESULTS)/3_place.sha: $(FLOW_RESULTS)/2_pdn.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/scan_stitch.tcl)
+
+$(FLOW_RESULTS)/4_cts.sha: $(FLOW_RESULTS)/3_place.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/cts.tcl)
+
+$(FLOW_RESULTS)/5_route.sha: $(FLOW_RESULTS)/4_cts.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/route.tcl)
+
+$(FLOW_RESULTS)/6_final.sha: $(FLOW_RESULTS)/5_route.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/final.tcl)
+
+$(FLOW_RESULTS)/6_gds.sha: $(FLOW_RESULTS)/6_final.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/gds_merge.py)
+
+$(FLOW_RESULTS)/6_image.sha: $(FLOW_RESULTS)/6_final.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/unit_picture.py)
+
+# Stages
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.sha
 	@echo "== floorplan"
 	$(call FLOW_STAGE,,1_floorplan,floorplan.tcl)
 
-$(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl
+$(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/2_pdn.sha $(FLOW_RESULTS)/1_floorplan.odb
 	@echo "== power grid"
 	$(call FLOW_STAGE,1_floorplan,2_pdn,pdn.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_pdn.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.sha $(FLOW_RESULTS)/2_pdn.odb
 	@echo "== placement"
 	$(call FLOW_STAGE,2_pdn,3_place,place.tcl)
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/cts.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.sha $(FLOW_RESULTS)/3_place.odb
 	@echo "== clock tree"
 	$(call FLOW_STAGE,3_place,4_cts,cts.tcl)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/route.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.sha $(FLOW_RESULTS)/4_cts.odb
 	@echo "== routing"
 	$(call FLOW_STAGE,4_cts,5_route,route.tcl)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/final.tcl
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.sha $(FLOW_RESULTS)/5_route.odb
 	@echo "== fill and final views"
 	$(call FLOW_STAGE,5_route,6_final,final.tcl)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/gds_merge.py
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_gds.sha $(FLOW_RESULTS)/6_final.odb
 	@echo "== GDS merge"
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_RESULTS)/6_final.def -rd gds_file=$@ \
 		-rd platform=$(FLOW_PLATFORM) -r $(FLOW_DIR)/gds_merge.py
 
-$(FLOW_RESULTS)/images/layout.png: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/image.tcl
+$(FLOW_RESULTS)/images/layout.png: $(FLOW_RESULTS)/6_image.sha $(FLOW_RESULTS)/6_final.odb
 	@echo "== layout picture"
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$@ \
-		$(LAYOUT_VIEWER) -no_init -exit $(FLOW_DIR)/image.tcl
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/unit_picture.py $(FLOW_RESULTS)/6_final.def $@
 
 # Apply an ECO to the routed layout
 export ECO_EDITS ?=
@@ -130,3 +169,6 @@ eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(ECO_EDITS)
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	@echo "== floorplan check"
 	FLOW_CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
+.PHONY: FORCE
+FORCE:
