@@ -123,7 +123,10 @@ a coefficient is ``min(L*, 3)``. The sign of a level is the sign of ``c``.
 
 The final RTL drop adds a third candidate, ``Lf - 1`` when ``Lf >= 2``. It
 enters the choice of ``L*`` with the same rule, and nothing after ``L*``
-changes.
+changes. Note that with this scaling ``D(Lf - 1) - D(Lf)`` is at least 4,096,
+while the escape rate that ``Lf - 1`` saves is at most 16, worth at most
+``lambda / 16``. The third candidate therefore wins only with ``lambda``
+near 65,535 or where ``Lf`` is clamped at 4,095.
 
 Scan orders
 ~~~~~~~~~~~
@@ -614,7 +617,30 @@ Floorplan
 
 The outline is a rectangle 1.4 times as high as it is wide, with the long
 edge west. Its size gives 51% utilization (cells, taps and macros over the
-core) at RTL freeze, from the synthesized netlist of the first synthesis.
+core) at RTL freeze. The RTL was frozen at commit ``755d3d3``, and the
+outline with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - die and core
+     - 152.496 um x 213.840 um, 32,610 um2 (ratio 1.402)
+   * - standard cells of the scan netlist
+     - 10,437.2 um2
+   * - tap cells
+     - 207.8 um2
+   * - macros (nine)
+     - 5,999.1 um2
+   * - utilization at freeze
+     - 51.04%
+
+The floorplan counts every flop at the size of its scan flop, since the flow
+swaps them before placement. Clock tree, hold buffers and repair then add
+about four points by the routed layout. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 .. code-block:: text
 
@@ -635,7 +661,9 @@ core) at RTL freeze, from the synthesized netlist of the first synthesis.
   registers, ``coef_ingress``, ``tu_distributor``, ``cfg_regs`` and
   ``level_merge``.
 - The lane columns lie east of the strip, lane 0 nearest it, each the rest
-  of the width divided by ``LANES``.
+  of the width divided by ``LANES``. Global placement starts with a fence
+  around the strip and each column, and the fences are lifted before
+  timing-driven placement and repair, so that buffers can go anywhere.
 - The buffer macro stands at the north edge of its column, R0, pins facing
   west into a slot that holds only its port registers and their hold
   buffers. Write assembly, read staging and the port schedule sit at the

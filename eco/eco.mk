@@ -17,7 +17,7 @@ FINAL_SYNTH_DIR := $(FINAL_DIR)/synth
 FINAL_FLOW_DIR := $(FINAL_DIR)/flow
 
 # The final revision keeps the outline of the base floorplan.
-FINAL_OUTLINE_DEF ?= build/flow/1_floorplan.def
+FINAL_OUTLINE_DEF ?= build/flow/3_place.def
 
 .PHONY: final-rtl final-bench final-synth final-place
 
