@@ -129,8 +129,9 @@ recorded in ``runs/``.
      - The unstarted cost ``U`` is accumulated outside the four states and
        recorded as ``Z``; state 1 compares the start branch ``U + BS`` as a
        third input; state 0 holds started paths only.
-     - ``test=levels`` (the 230/202/4 case of a small coefficient at reverse
-       index 0); the model follows the corrected trellis.
+     - ``test=levels`` (TUs with one small coefficient at reverse index 0
+       and zeros after it, some with a later coefficient), checked against
+       the model, which keeps the unstarted cost apart as the RTL does.
    * - SR-2
      - A TU with ``coef_qp`` above the supported range was consumed and
        dropped, so the next TU's levels and cost were taken as its own and
