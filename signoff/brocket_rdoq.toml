@@ -3,10 +3,13 @@
 include = ["signoff/brocket_rdoq.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/brocket_rdoq.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
