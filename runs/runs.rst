@@ -82,3 +82,12 @@ timer.
      - 0
      - die 32,610, cells 11,678
      - ``006_signoff_pass.rst``
+   * - ACS loop held to 760 ps in synthesis
+     - whole sign-off, FAIL (electrical)
+     - +18.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 52.00% planned
+     - ``007_acs_loop_trial.rst``
