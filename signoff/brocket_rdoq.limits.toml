@@ -61,3 +61,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_throughput"
 min = 0.9
+
+# outline frozen at RTL freeze: 152.496 x 213.840 um, 51% utilization, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 32610
