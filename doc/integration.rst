@@ -43,8 +43,10 @@ Clock and reset
 ---------------
 
 Drive ``clk`` at 900 MHz (1.111 ns) in functional mode and 100 MHz in scan
-shift. The insertion delay from the pin to the registers is about 0.3 ns at
-the slow corner. Port budgets count from the mean clock arrival at the
+shift. The insertion delay from the pin to the registers is 241 to 348 ps
+at the slow corner, 175 to 257 ps at the typical one and 139 to 207 ps at
+the fast one, as the clock report (``make clock-report``) read them on the
+signed-off base layout of ``runs/006_signoff_pass.rst``. Port budgets count from the mean clock arrival at the
 block's registers, so the chip's tree must deliver ``clk`` to the pin early
 by that much for the neighbours to see the budgets below.
 
@@ -79,8 +81,9 @@ Every port is driven or loaded as by ``BUFx2_ASAP7_75t_L`` and 4 fF.
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide on a
-21.6 um pitch. Static drop is judged with one bump per rail every 50 um, as
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide.
+M8 and M9 both repeat every 8.1 um (``flow/pdn.tcl``), so every 16 um bump
+pad lands on straps of both rails. Static drop is judged with one bump per rail every 50 um, as
 feed points on the M9 straps under a 16 um pad (``signoff/bump_sources.toml``).
 The block's share of the 3% drop budget is the whole 3% (21 mV at the
 typical corner's 0.7 V), so a chip grid above it must add its own drop on

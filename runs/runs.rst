@@ -4,11 +4,14 @@ Runs
 One row per run that decided something, newest last. Slack is at the slow
 corner in ``func``; hold at the fast corner. Figures marked with a run of the
 sign-off command come from its report; the others come from the flow's own
-timer.
+timer. Cells and cell area are counted where the row says: in the
+synthesized netlist, in the placed design, or in the routed layout (taps
+and buffers included, fill left out). Macros are not in the cell area. A
+blank cell was not recorded by that run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 9 9 9 9 8 12 14
+   :widths: 16 14 9 7 9 7 6 11 11 8 14
 
    * - run
      - stage reached
@@ -17,7 +20,9 @@ timer.
      - hold (ps)
      - overflow
      - DRC
-     - area (um2)
+     - cells
+     - cell area (um2)
+     - die (um2)
      - record
    * - first synthesis, 4 lanes
      - synthesis
@@ -26,7 +31,9 @@ timer.
      -
      -
      -
-     - 19,680 cells
+     - 70,323 (synthesis)
+     - 19,680 (synthesis)
+     -
      - ``001_first_synthesis.rst``
    * - first layout, 4 lanes
      - GDS
@@ -35,7 +42,9 @@ timer.
      - +9.7
      - 0
      - 0
-     - die 42,598
+     - 70,339 (synthesis)
+     -
+     - 42,598
      - ``002_layout_four_lanes.rst``
    * - first sign-off, 3 lanes
      - whole sign-off
@@ -44,7 +53,9 @@ timer.
      - +10.4 (sign-off)
      - 0
      - 0
-     - die 32,610, cells 11,762
+     - 67,192 (placed)
+     - 11,762 (routed)
+     - 32,610
      - ``003_first_signoff.rst``
    * - second sign-off, bump sites
      - whole sign-off
@@ -53,7 +64,9 @@ timer.
      - +7.1 (sign-off)
      - 0
      - 0
-     - die 32,610, cells 11,605
+     -
+     - 11,605 (routed)
+     - 32,610
      - ``004_bumps_and_fences.rst``
    * - fenced placement, M8/M9 at 8.1 um
      - GDS, power and drop
@@ -62,7 +75,9 @@ timer.
      - +7.1
      - 0
      - 0
-     - die 32,610
+     -
+     -
+     - 32,610
      - ``004_bumps_and_fences.rst``
    * - final drop, trial placement
      - placement
@@ -71,7 +86,9 @@ timer.
      -
      -
      -
-     - 52.38% utilization
+     - 59,300 (placed)
+     -
+     - 32,610
      - ``005_design_review_runs.rst``
    * - third sign-off, fenced
      - whole sign-off, PASS
@@ -80,7 +97,9 @@ timer.
      - +7.0 (sign-off)
      - 0
      - 0
-     - die 32,610, cells 11,678
+     - 65,875 (placed)
+     - 11,678 (routed)
+     - 32,610
      - ``006_signoff_pass.rst``
    * - ACS loop held to 760 ps in synthesis
      - whole sign-off, FAIL (electrical)
@@ -89,5 +108,7 @@ timer.
      - +8.6
      - 0
      - 0
-     - 52.00% planned
+     - 56,893 (synthesis)
+     - 15,326 (synthesis)
+     - 32,610
      - ``007_acs_loop_trial.rst``
