@@ -145,7 +145,7 @@ $(BENCH_BIN): $(BENCH_DIR)/inputs.sha
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # Sign-off
-.PHONY: early signoff signoff-design ci ci-place
+.PHONY: early signoff signoff-design ci ci-place ci-final
 
 early: $(PLACED_DEF)
 	@echo "== early sign-off on $(PLACED_DEF)"
@@ -156,23 +156,37 @@ signoff-design:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # The project's own checks run after the command, and every one runs even
-# when an earlier one fails.
+# when an earlier one fails. Both revisions are built to GDS first, and
+# each is judged by its own configuration and checked on its own layout.
 OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report
+SIGNOFF_FINAL_CONFIG := signoff/$(TOP)_final.toml
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	@echo "== sign-off"
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
+	$(MAKE) --no-print-directory final-layout
+	@echo "== sign-off of both revisions"
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff-base"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) || failed="$$failed signoff-final"; \
+	for check in $(OWN_CHECKS); do \
+	    $(FINAL_CHECK_MAKE) $$check || failed="$$failed final-$$check"; \
+	done; \
+	$(MAKE) --no-print-directory final-compare || failed="$$failed final-compare"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check ran without a failure"
+	echo "signoff: the command passed on both revisions and every own check ran without a failure"
 
 # Continuous integration
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
 
+# The final revision's design and bench run on the patched copy of the RTL.
+ci-final: final-rtl
+	@echo "== sign-off of the final revision's design and bench"
+	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) --only lock,design,bench --out build/signoff/ci_final
+
 ci: signoff-design
+	$(MAKE) ci-final
 	$(MAKE) ci-place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -180,7 +194,7 @@ ci: signoff-design
 	@echo "ci: every step passed"
 
 # Four-state check of the control outputs after reset
-XPROP_DIR := build/xprop
+XPROP_DIR ?= build/xprop
 XPROP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: xprop
@@ -202,3 +216,4 @@ include scripts/checks.mk
 
 # Final RTL drop
 include eco/eco.mk
+include flow/views.mk

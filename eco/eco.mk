@@ -16,9 +16,6 @@ FINAL_BENCH_ARGS := +third_candidate
 FINAL_SYNTH_DIR := $(FINAL_DIR)/synth
 FINAL_FLOW_DIR := $(FINAL_DIR)/flow
 
-# The final revision keeps the outline of the base floorplan.
-FINAL_OUTLINE_DEF ?= build/flow/3_place.def
-
 .PHONY: final-rtl final-bench final-synth final-place
 
 # Patched copy of the RTL
@@ -63,31 +60,45 @@ $(FINAL_BENCH_BIN): $(FINAL_BENCH_DIR)/inputs.sha $(FINAL_RTL_STAMP)
 		--Mdir $(FINAL_BENCH_DIR)/obj -v $(BENCH_CELLS) $(SRAM_MODELS) $(FINAL_RTL_FILES) $(BENCH_FILES) \
 		> $(FINAL_BENCH_DIR)/build.log 2>&1 || { tail -20 $(FINAL_BENCH_DIR)/build.log; exit 1; }
 
-# Synthesis and trial placement of the patched RTL
+# Synthesis and layout of the patched RTL
 # Both rerun the base rules with the paths moved under $(FINAL_DIR), so the
-# final netlist is built by the same command lines as the base one.
+# final netlist and layout are built by the same command lines as the base
+# ones. Only the floorplan differs: it takes the base's routed frame.
+FINAL_FRAME := $(FINAL_FLOW_DIR)/base_frame.tcl
+FINAL_BASE_LAYOUT ?= $(FLOW_RESULTS)
 FINAL_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FINAL_SYNTH_DIR) RTL_FILES="$(FINAL_RTL_FILES)" \
-	FLOW_RESULTS=$(FINAL_FLOW_DIR) FLOW_REPORTS=$(FINAL_FLOW_DIR)/reports FLOW_LOGS=$(FINAL_FLOW_DIR)/logs
+	FLOW_RESULTS=$(FINAL_FLOW_DIR) FLOW_REPORTS=$(FINAL_FLOW_DIR)/reports FLOW_LOGS=$(FINAL_FLOW_DIR)/logs \
+	FLOORPLAN_SCRIPT=eco/final_floorplan.tcl FLOORPLAN_INPUTS=$(FINAL_FRAME) FINAL_FRAME=$(FINAL_FRAME) \
+	FINAL_BASE_LAYOUT=$(FINAL_BASE_LAYOUT)
+export FINAL_FRAME
+
+# Own checks of the final layout, in folders of their own
+FINAL_CHECK_MAKE = $(FINAL_MAKE) CHECKS_DIR=$(FINAL_DIR)/checks XPROP_DIR=$(FINAL_DIR)/xprop
+
+.PHONY: final-frame final-layout
 
 final-synth: $(FINAL_RTL_STAMP)
 	$(FINAL_MAKE) synth
 
-# Hold the outline of the base floorplan
-# The outline file changes only when the base die area does. The final
-# floorplan is removed then, because the flow rules do not see the outline.
-$(FINAL_FLOW_DIR)/outline.txt: FORCE
-	@mkdir -p $(@D)
-	@awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
-	    /^DIEAREA/ { if ($$3 != 0 || $$4 != 0) exit 1; printf "%.3f %.3f\n", $$7 / units, $$8 / units; found = 1; exit } \
-	    END { if (!found) exit 1 }' $(FINAL_OUTLINE_DEF) > $@.new \
-	    || { echo "final-place: no die area in $(FINAL_OUTLINE_DEF)"; rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	    mv $@.new $@; rm -f $(FINAL_FLOW_DIR)/1_floorplan.odb; echo "== base outline changed: $$(cat $@) um"; fi
+# Query the frame of the base's routed layout
+# Outline, rows, macros, taps and pins are read from the base database. The
+# frame file is replaced only when its content changes, so a base rebuilt
+# to the same frame leaves the final layout as it is.
+final-frame: $(FINAL_FRAME)
 
-final-place: final-synth $(FINAL_FLOW_DIR)/outline.txt
-	@echo "== trial placement in the base outline $$(cat $(FINAL_FLOW_DIR)/outline.txt) um"
-	$(FINAL_MAKE) FLOOR_WIDTH=$$(cut -d' ' -f1 $(FINAL_FLOW_DIR)/outline.txt) \
-		FLOOR_HEIGHT=$$(cut -d' ' -f2 $(FINAL_FLOW_DIR)/outline.txt) $(FINAL_FLOW_DIR)/3_place.odb
+$(FINAL_FLOW_DIR)/frame.sha: FORCE
+	$(call stamp_inputs,,$(FINAL_BASE_LAYOUT)/6_final.def eco/layout_frame.tcl)
+
+$(FINAL_FRAME): $(FINAL_FLOW_DIR)/frame.sha $(FINAL_BASE_LAYOUT)/6_final.odb
+	@echo "== frame of the base layout"
+	FRAME_DB=$(FINAL_BASE_LAYOUT)/6_final.odb FRAME_FILE=$@.query $(PNR) $(PNR_FLAGS) eco/layout_frame.tcl
+	if cmp -s <(tail -n +2 $@.query) <(tail -n +2 $@ 2> /dev/null); then rm $@.query; touch $@; else mv $@.query $@; fi
+
+final-place: final-synth $(FINAL_FRAME)
+	$(FINAL_MAKE) $(FINAL_FLOW_DIR)/3_place.odb
+
+final-layout: final-synth $(FINAL_FRAME)
+	$(FINAL_MAKE) gds layout-image
 
 # Trial report of a placement
 # Run it on the base placement too, into its own folder, for comparison.
@@ -106,16 +117,36 @@ base-report: eco/trial_report.tcl
 	@echo "== report of the base placement"
 	$(call final_report,$(FLOW_RESULTS),$(FINAL_DIR)/base_report,$(SYNTH_SDC))
 
-# Compare the outline, pins and macros of both placements
-.PHONY: final-compare
-final-compare: final-place
-	@echo "== outline, pins and macros of $(FLOW_RESULTS)/3_place.def and $(FINAL_FLOW_DIR)/3_place.def"
-	@for revision in base final; do \
-	    def=$(FLOW_RESULTS)/3_place.def; \
-	    [ $$revision = final ] && def=$(FINAL_FLOW_DIR)/3_place.def; \
-	    awk '/^DIEAREA/ { print } /^PINS/ { pins = 1 } pins { print } /^END PINS/ { pins = 0 } \
-	        /^ *- .* fake(ram|regfile)/ { print }' $$def > $(FINAL_DIR)/$${revision}_frame.txt; \
-	done
-	diff -q $(FINAL_DIR)/base_frame.txt $(FINAL_DIR)/final_frame.txt \
-	    || { echo "final-compare: the final placement leaves the base outline, pins or macros"; exit 1; }
-	@echo "final-compare: outline, $$(grep -c '^ *- .* + NET' $(FINAL_DIR)/final_frame.txt) pins and $$(grep -cE 'fake(ram|regfile)' $(FINAL_DIR)/final_frame.txt) macros identical"
+# Compare both routed layouts
+# The frame of the final layout is queried as the base's was, and both are
+# compared with each other, with the pin order file and grid by grid.
+.PHONY: final-compare final-compare-fault
+FINAL_LAYOUT_FRAME := $(FINAL_FLOW_DIR)/final_frame.tcl
+
+$(FINAL_LAYOUT_FRAME): $(FINAL_FLOW_DIR)/6_final.odb eco/layout_frame.tcl
+	@echo "== frame of the final layout"
+	FRAME_DB=$< FRAME_FILE=$@ $(PNR) $(PNR_FLAGS) eco/layout_frame.tcl
+
+final-compare: $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME)
+	@echo "== compare of the base and final layouts"
+	tclsh scripts/compare_frames.tcl $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME) $(FLOOR_PIN_ORDER) \
+		$(FINAL_BASE_LAYOUT)/6_final.def $(FINAL_FLOW_DIR)/6_final.def | tee $(FINAL_DIR)/compare.log
+
+# Move one macro by one database unit in a copy and expect the compare to fail
+final-compare-fault: $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME)
+	@echo "== compare with one macro moved"
+	sed '0,/fakeram_256x128 \([0-9]*\)/s//fakeram_256x128 1\1/' $(FINAL_LAYOUT_FRAME) > $(FINAL_DIR)/moved_frame.tcl
+	! tclsh scripts/compare_frames.tcl $(FINAL_FRAME) $(FINAL_DIR)/moved_frame.tcl $(FLOOR_PIN_ORDER) \
+		$(FINAL_BASE_LAYOUT)/6_final.def $(FINAL_FLOW_DIR)/6_final.def | tee $(FINAL_DIR)/compare_fault.log
+	grep -q '^FAIL  macro places' $(FINAL_DIR)/compare_fault.log
+	@echo "final-compare-fault: the moved macro was found"
+
+# Own checks on the final layout, every one run even when one fails
+.PHONY: final-checks
+final-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(FINAL_CHECK_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "final-checks: failed:$$failed"; exit 1; fi; \
+	echo "final-checks: every own check passed on the final layout"

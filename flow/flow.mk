@@ -64,6 +64,11 @@ export SETUP_MARGIN ?= 0
 # Routing
 export ROUTE_ADJUSTMENT ?= 0.25
 
+# Floorplan script, and what it reads beyond the netlist
+# A later revision in a frozen frame gives its own script and the frame.
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+
 FLOW_STAGE = mkdir -p $(FLOW_LOGS) && FLOW_FROM=$(1) $(PNR) $(PNR_FLAGS) \
 	-log $(FLOW_LOGS)/$(2).log $(FLOW_DIR)/$(3)
 
@@ -99,7 +104,7 @@ define stage_stamp
 endef
 
 $(FLOW_RESULTS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
-	$(call stage_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_NETLIST) $(FLOW_DIR)/floorplan.tcl \
+	$(call stage_stamp,$(FLOW_DIR)/setup.tcl $(FLOW_SDC) $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_INPUTS) \
 		$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl $(FLOOR_PIN_ORDER))
 
 $(FLOW_RESULTS)/2_pdn.sha: $(FLOW_RESULTS)/1_floorplan.sha FORCE
@@ -124,9 +129,9 @@ $(FLOW_RESULTS)/6_image.sha: $(FLOW_RESULTS)/6_final.sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/unit_picture.py)
 
 # Stages
-$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.sha
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.sha $(FLOORPLAN_INPUTS)
 	@echo "== floorplan"
-	$(call FLOW_STAGE,,1_floorplan,floorplan.tcl)
+	mkdir -p $(FLOW_LOGS) && FLOW_FROM= $(PNR) $(PNR_FLAGS) -log $(FLOW_LOGS)/1_floorplan.log $(FLOORPLAN_SCRIPT)
 
 $(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/2_pdn.sha $(FLOW_RESULTS)/1_floorplan.odb
 	@echo "== power grid"

@@ -1,0 +1,95 @@
+# Brocket-RDOQ final revision sign-off configuration
+
+include = ["signoff/brocket_rdoq.limits.toml", "signoff/bump_sources.toml"]
+name = "brocket_rdoq-final"
+design = "designs/final.json"
+
+[vars]
+layout = "build/final/flow"
+
+[files]
+synth = "build/final/synth/brocket_rdoq.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Frozen frame of the base
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision is built in the base's outline and pins, which the neighbouring blocks already abut, so its floorplan is taken from the base's routed layout"
+
+# Own targets of the final revision
+# The netlist is about 54,000 cells in the requirements; 5% above that is
+# allowed before the drop counts as larger than planned.
+[[goal]]
+figure = "synth_cells"
+max = 56700
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification sets as a share of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Macros, with behavioural models because the kit's are missing or have the wrong ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sram_models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sram_models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram_models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the synchronizer for a scan flop and stitches 16 chains after global placement, and scan_out is tied low in the RTL"
+
+# Reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and enters only the two-flop synchronizer in rst_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops stay out of the scan chains, so shift leaves the two stages as in func"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "flags_without_reset"
+patch = "tests/faults/xprop_flag_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "bash tests/faults/slvt_everywhere.sh build/final/flow/6_final.def"
+command = "python3 scripts/check_vt_share.py build/final/flow/6_final.def"
+says = "FAIL"
+needs = ["build/final/flow/6_final.def"]
