@@ -27,7 +27,7 @@ views_session = mkdir -p $(VIEWS_DIR)/$(1)/logs && \
 	$(PNR) $(PNR_FLAGS) $(2) > $(VIEWS_DIR)/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/$(1)/logs/$(3).log; echo "$(1): $(3) failed"; exit 1; }
 
-.PHONY: views check-views check-views-fault wrapper-timing handoff
+.PHONY: views check-views check-views-fault wrapper-timing wrapper-timing-fault handoff
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
 wrapper-timing: $(addprefix wrapper-timing-,$(VIEWS_REVISIONS))
@@ -172,6 +172,23 @@ check-views-fault: views-base
 		--revision base $(VIEWS_DIR)/fault $(VIEWS_FLOW_base)/6_final.def | tee $(VIEWS_DIR)/fault/check.log
 	grep -q 'coef_cfg' $(VIEWS_DIR)/fault/check.log
 	@echo "check-views-fault: the moved pin was found"
+
+# Raise the cost bus budget past the period and expect the wrapper to fail
+wrapper-timing-fault: $(VIEWS_DIR)/base/wrapper/flat_SS_func.txt
+	@echo "== wrapper timing with a cost bus budget of 1000 ps"
+	rm -rf $(VIEWS_DIR)/fault/wrapper
+	mkdir -p $(VIEWS_DIR)/fault/wrapper/sdc
+	cp $(SDC_FILES) $(VIEWS_DIR)/fault/wrapper/sdc/
+	sed -i 's/set cost_budget 610/set cost_budget 1000/' $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
+	! cmp -s constraints/$(TOP).sdc $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
+	cp $< $(VIEWS_DIR)/fault/wrapper/
+	! ( $(call views_session,base,scripts/wrapper_timing.tcl,wrapper_fault,WRAPPER_VIEW=block \
+		VIEWS_CORNER=SS WRAPPER_MODE=func WRAPPER_OUT=$(VIEWS_DIR)/fault/wrapper \
+		WRAPPER_SDC_DIR=$(VIEWS_DIR)/fault/wrapper/sdc WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) \
+		WRAPPER_LEF=$(VIEWS_DIR)/base/$(TOP).lef WRAPPER_LIB=$(VIEWS_DIR)/base/$(TOP)_SS.lib) > /dev/null )
+	grep '^wrapper-timing' $(VIEWS_DIR)/base/logs/wrapper_fault.log
+	grep -q 'FAIL' $(VIEWS_DIR)/base/logs/wrapper_fault.log
+	@echo "wrapper-timing-fault: the missed budget was found"
 
 # Gather the hand-off
 handoff: $(addprefix handoff-,$(VIEWS_REVISIONS))
