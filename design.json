@@ -36,7 +36,8 @@
       "+test=reset +seed=5",
       "+test=extremes +seed=6",
       "+test=levels +seed=7",
-      "+test=config +seed=8"
+      "+test=config +seed=8",
+      "+test=staging +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,7 +50,8 @@
       "+test=reset +seed=5 +third_candidate",
       "+test=extremes +seed=6 +third_candidate",
       "+test=levels +seed=7 +third_candidate",
-      "+test=config +seed=8 +third_candidate"
+      "+test=config +seed=8 +third_candidate",
+      "+test=staging +seed=9 +third_candidate"
     ]
   },
   "spec": "doc/specification.rst",

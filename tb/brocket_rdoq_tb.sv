@@ -106,7 +106,8 @@ module brocket_rdoq_tb;
   int          status_words = 0;
   int          tus_checked = 0;
   int          stream_beat = 0;
-  bit          levels_contiguous = 1'b0;
+  bit          ready_unbroken = 1'b0;
+  int          short_tu_pauses = 0;
   logic [1:0]  stream_size = '0;
   logic [9:0]  stream_last_pos = '0;
   bit          lvl_held = 1'b0;
@@ -138,6 +139,7 @@ module brocket_rdoq_tb;
     $display("[%0d] %s: %0d beats taken, %0d level beats, %0d TU costs, %0d status words, %0d resets, %0d errors",
              cycle, test_name, beats_taken, level_beats, cost_words, status_words, resets_seen, errors);
     $display("[%0d] model: %s", cycle, model.case_counts());
+    $display("[%0d] %0d idle cycles before beat 2 of a 4x4 TU", cycle, short_tu_pauses);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -236,6 +238,7 @@ module brocket_rdoq_tb;
 
     // Stream rules
     if (stream_beat == 0) begin
+      ready_unbroken = 1'b1;
       if (lvl_first !== 1'b1) fail("first level beat of a TU without lvl_first");
       stream_size = lvl_tu_size;
       stream_last_pos = lvl_last_pos;
@@ -354,8 +357,15 @@ module brocket_rdoq_tb;
         if (!(rst_n !== 1'b1 && low_edges == 2))
           model.take_beat(coef_data, coef_first, coef_last, coef_cfg, coef_tu_size, coef_qp, coef_lambda_idx);
       end
-      if (levels_contiguous && stream_beat != 0 && lvl_ready === 1'b1 && lvl_valid !== 1'b1)
-        fail($sformatf("idle cycle inside a TU on the level bus after beat %0d", stream_beat - 1));
+
+      // The beats of a TU leave back to back while lvl_ready stays high
+      if (stream_beat != 0 && lvl_ready !== 1'b1) ready_unbroken = 1'b0;
+      // A 4x4 TU may pause before beat 2, because the lane releases its first beat once the
+      // second read is issued rather than once its data is back. Count those pauses apart.
+      if (stream_beat != 0 && ready_unbroken && rst_n === 1'b1 && lvl_valid !== 1'b1) begin
+        if (stream_size == 2'd0 && stream_beat == 2) short_tu_pauses++;
+        else fail($sformatf("idle cycle inside a TU on the level bus after beat %0d", stream_beat - 1));
+      end
       if (lvl_valid === 1'b1 && lvl_ready) check_level_beat();
       if (cost_valid === 1'b1 && cost_ready) check_cost_word();
     end
@@ -453,8 +463,6 @@ module brocket_rdoq_tb;
     stimulus.load_tables(1'b1);
     $display("[%0d] workload: 64 back-to-back 32x32 TUs", cycle);
 
-    // Expect the beats of each TU on consecutive cycles, since the sink never stalls
-    levels_contiguous = 1'b1;
     for (int t = 0; t < 64; t++) begin
       qp = 20 + stimulus.below(STIMULUS, 24);
       stimulus.make_coefficients(3, STYLE_REAL, qp);
@@ -476,6 +484,35 @@ module brocket_rdoq_tb;
       // With three lanes the buses never hold the lanes back, so every lane
       // must run one coefficient a cycle with no bubble between CGs or TUs.
       if (LANES == 3 && throughput < 0.99) fail($sformatf("lane throughput %0.3f shows bubbles in the trellis", throughput));
+    end
+  endtask
+
+  task automatic test_staging();
+    int offset;
+
+    stimulus.realistic_tables();
+    stimulus.load_tables(1'b1);
+    wait_drained();
+
+    // Hold the cost bus so that every lane keeps one decided cost and the group decision
+    // of TU 5 waits while TU 8 runs its trellis in the same lane. Releasing the bus at 16
+    // successive offsets starts the output reads of TU 5 at every phase of the buffer
+    // accesses of that trellis, while the level bus waits for TU 5. The tenth TU moves
+    // the next round to the next lane.
+    for (int round = 0; round < 16 * LANES; round++) begin
+      offset = round / LANES;
+      cost_stall = 1'b1;
+      for (int t = 0; t < 5; t++) stimulus.random_tu(0, STYLE_REAL);
+      stimulus.random_tu(1, STYLE_REAL);
+      for (int t = 0; t < 2; t++) stimulus.random_tu(0, STYLE_REAL);
+      stimulus.random_tu(2, STYLE_REAL);
+      wait_sent();
+      repeat (40 + offset) @(posedge clk);
+      cost_stall = 1'b0;
+      stimulus.random_tu(0, STYLE_REAL);
+      wait_drained();
+      if (round % LANES == LANES - 1)
+        $display("[%0d] staging: cost bus released after %0d cycles in every lane", cycle, 40 + offset);
     end
   endtask
 
@@ -949,6 +986,7 @@ module brocket_rdoq_tb;
       "extremes": test_extremes();
       "levels": test_levels();
       "config": test_config();
+      "staging": test_staging();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
