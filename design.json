@@ -37,7 +37,8 @@
       "+test=extremes +seed=6",
       "+test=levels +seed=7",
       "+test=config +seed=8",
-      "+test=staging +seed=9"
+      "+test=staging +seed=9",
+      "+test=third_candidate +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,8 @@ package rdoq_model_pkg;
     bit [15:0] dist_level;
     bit [7:0]  escape;
     bit [1:0]  level_class;
+    bit        below_wins;
+    bit        clamped;
   } quant_t;
 
   typedef struct packed {
@@ -139,8 +141,16 @@ package rdoq_model_pkg;
     result = '0;
     result.round_level = 12'(round_level);
     result.negative = (coef < 0);
+    result.clamped = (product >> 16) > 4095;
     result.dist_zero = 16'(square_sat(product >> 10));
     if (round_level == 0) return result;
+
+    // Note where Lf - 1 wins, or would win with the candidate switched off
+    if (floor_level >= 2) begin
+      cost = level_cost(product, floor_level - 1, lambda);
+      result.below_wins = cost <= level_cost(product, floor_level, lambda)
+                          && (round_level == floor_level || cost <= level_cost(product, round_level, lambda));
+    end
 
     // Try candidates in ascending order so that a tie keeps the smaller level
     best_level = 0;
@@ -212,6 +222,8 @@ package rdoq_model_pkg;
     bit [15:0] tu_scale;
     logic signed [15:0] tu_coef [MAX_COEFS];
     logic signed [12:0] tu_level [MAX_COEFS];
+    bit        tu_below [MAX_COEFS];
+    bit        tu_clamped [MAX_COEFS];
     int        group_coded_cost [MAX_GROUPS];
     bit        group_coded_valid [MAX_GROUPS];
     int        group_zero_cost [MAX_GROUPS];
@@ -230,6 +242,9 @@ package rdoq_model_pkg;
     int        count_groups_zeroed;
     int        count_levels_below_round;
     int        count_saturated_branches;
+    int        count_below_chosen;
+    int        count_below_sent;
+    int        count_below_sent_clamped;
 
     // Expected outputs in order
     level_beat_t level_queue [$];
@@ -245,6 +260,9 @@ package rdoq_model_pkg;
       count_groups_zeroed = 0;
       count_levels_below_round = 0;
       count_saturated_branches = 0;
+      count_below_chosen = 0;
+      count_below_sent = 0;
+      count_below_sent_clamped = 0;
       third_candidate = 1'b0;
       foreach (rate_table[i]) rate_table[i] = '0;
       reset_state();
@@ -440,6 +458,7 @@ package rdoq_model_pkg;
       for (int k = 0; k < 16; k++) begin
         quant[k] = quantize(tu_coef[16 * group + scan_raster(15 - k)], tu_scale, tu_lambda, third_candidate);
         if (quant[k].level < quant[k].round_level) count_levels_below_round++;
+        if (quant[k].below_wins) count_below_chosen++;
       end
 
       unstarted = 0;
@@ -511,7 +530,11 @@ package rdoq_model_pkg;
       group_coded_cost[group] = best_valid ? int'(best_cost) : 32'hFFFFF;
       group_zero_cost[group] = int'(unstarted);
       group_last_pos[group] = 0;
-      for (int i = 0; i < 16; i++) tu_level[16 * group + i] = '0;
+      for (int i = 0; i < 16; i++) begin
+        tu_level[16 * group + i] = '0;
+        tu_below[16 * group + i] = 1'b0;
+        tu_clamped[16 * group + i] = 1'b0;
+      end
       if (!best_valid) return;
 
       // Traceback
@@ -519,8 +542,11 @@ package rdoq_model_pkg;
       for (int k = 15; k >= 0 && start_k < 0; k--) begin
         int raster;
         raster = scan_raster(15 - k);
-        if (state_index & 1)
+        if (state_index & 1) begin
           tu_level[16 * group + raster] = quant[k].negative ? -13'(quant[k].level) : 13'(quant[k].level);
+          tu_below[16 * group + raster] = quant[k].below_wins;
+          tu_clamped[16 * group + raster] = quant[k].clamped;
+        end
         if (state_index == 1 && decision[k][1] == 2'd2) begin
           start_k = k;
         end else begin
@@ -575,6 +601,14 @@ package rdoq_model_pkg;
         if (group_coded_valid[g] && (g > last_group || (g < last_group && !group_coded[g]))) count_groups_zeroed++;
         if (g > last_group || (g < last_group && !group_coded[g]))
           for (int i = 0; i < 16; i++) tu_level[16 * g + i] = '0;
+
+        // Count the levels sent where Lf - 1 wins
+        for (int i = 0; i < 16; i++) begin
+          if (tu_level[16 * g + i] != 0 && tu_below[16 * g + i]) begin
+            count_below_sent++;
+            if (tu_clamped[16 * g + i]) count_below_sent_clamped++;
+          end
+        end
       end
       count_tus++;
       if (last_group < 0) count_all_zero_tus++;
@@ -620,9 +654,12 @@ package rdoq_model_pkg;
     endfunction
 
     function string case_counts();
-      return $sformatf("%0d TUs (%0d all zero), %0d CGs (%0d never started, %0d zeroed by the group decision), %0d levels below Lc, %0d saturated zero branches",
+      string below_result;
+      below_result = third_candidate ? "wins" : "would win";
+      return $sformatf("%0d TUs (%0d all zero), %0d CGs (%0d never started, %0d zeroed by the group decision), %0d levels below Lc, %0d saturated zero branches, %0d coefficients where Lf - 1 %s (%0d sent, %0d of them with Lf clamped)",
                        count_tus, count_all_zero_tus, count_groups, count_groups_uncoded, count_groups_zeroed,
-                       count_levels_below_round, count_saturated_branches);
+                       count_levels_below_round, count_saturated_branches, count_below_chosen,
+                       below_result, count_below_sent, count_below_sent_clamped);
     endfunction
 
   endclass

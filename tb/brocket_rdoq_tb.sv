@@ -10,6 +10,9 @@ module brocket_rdoq_tb;
   // The block is built with its default lane count, which the workload figure divides by
   localparam int LANES = 3;
 
+  // Levels sent where Lf - 1 wins, of each kind, that the third_candidate run needs
+  localparam int THIRD_MIN_SENT = 128;
+
   // Run options
   real         period_ns = 1.111;
   string       test_name = "sizes";
@@ -485,6 +488,39 @@ module brocket_rdoq_tb;
       // must run one coefficient a cycle with no bubble between CGs or TUs.
       if (LANES == 3 && throughput < 0.99) fail($sformatf("lane throughput %0.3f shows bubbles in the trellis", throughput));
     end
+  endtask
+
+  task automatic test_third_candidate();
+    int size;
+    int qp;
+    int sent;
+    int sent_clamped;
+    string outcome;
+
+    stimulus.third_candidate_tables();
+    stimulus.load_tables(1'b1);
+    gap_percent = 10;
+    gap_max = 3;
+    lvl_ready_percent = 90;
+    // Scales of 32,768 and 16,384 serve both kinds, the others mostly near misses
+    for (int t = 0; t < 36; t++) begin
+      size = t % 3;
+      qp = stimulus.below(STIMULUS, (t % 2) ? 2 : 10);
+      stimulus.third_candidate_coefficients(size, qp);
+      stimulus.tu(size, qp, stimulus.below(STIMULUS, (t < 24) ? 8 : 16));
+    end
+    stimulus.status();
+    wait_drained();
+
+    // Fail unless the levels sent include enough of both kinds of win
+    sent_clamped = model.count_below_sent_clamped;
+    sent = model.count_below_sent - sent_clamped;
+    outcome = model.third_candidate ? "won" : "would have won";
+    $display("[%0d] third_candidate: Lf - 1 %s on %0d levels sent with Lf clamped and %0d without", cycle, outcome,
+             sent_clamped, sent);
+    if (sent_clamped < THIRD_MIN_SENT || sent < THIRD_MIN_SENT)
+      fail($sformatf("Lf - 1 wins on too few levels sent: %0d with Lf clamped and %0d without, at least %0d each expected",
+                     sent_clamped, sent, THIRD_MIN_SENT));
   endtask
 
   task automatic test_staging();
@@ -987,6 +1023,7 @@ module brocket_rdoq_tb;
       "levels": test_levels();
       "config": test_config();
       "staging": test_staging();
+      "third_candidate": test_third_candidate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -119,6 +119,41 @@ package rdoq_stimulus_pkg;
       return negative ? -16'(magnitude) : 16'(magnitude);
     endfunction
 
+    // Smallest coefficient whose product with the scale reaches a target
+    function logic signed [15:0] coef_for_product(longint product, int scale, bit negative);
+      longint magnitude;
+      magnitude = (scale == 0) ? 32767 : (product + scale - 1) / scale;
+      if (magnitude > 32767) magnitude = 32767;
+      return negative ? -16'(magnitude) : 16'(magnitude);
+    endfunction
+
+    // Coefficients where Lf - 1 can win
+    // Lf - 1 ties with Lf where Lf is 2^m + 1, p is within 1/64 level of Lf and lambda is
+    // near 65,535, or where Lf is clamped at 4,095 with both distortions saturated. The
+    // product is rounded up to a multiple of the scale, so only scales of a power of two or
+    // below 1,024 place it close enough. Near misses lie beside both kinds, and small
+    // levels make the CGs worth coding.
+    function void third_candidate_coefficients(int size, int qp);
+      int scale;
+      int exponent;
+      longint target;
+
+      scale = scale_values[qp];
+      foreach (coef_buffer[i]) coef_buffer[i] = '0;
+      for (int i = 0; i < (16 << (2 * size)); i++) begin
+        exponent = 1 + below(STIMULUS, 11);
+        case (below(STIMULUS, 10))
+          0, 1, 2, 3: target = ((64'd1 << exponent) + 1) * 65536;
+          4: target = (((64'd1 << exponent) + below(STIMULUS, 2)) * 65536) + 1024 * (1 + below(STIMULUS, 2));
+          5, 6: target = (4095 + below(STIMULUS, 8)) * 65536 + below(STIMULUS, 65536);
+          7: target = 2 * 65536;
+          8: target = (1 + below(STIMULUS, 8)) * 65536 + below(STIMULUS, 65536);
+          default: target = 0;
+        endcase
+        coef_buffer[i] = coef_for_product(target, scale, 1'(draw(STIMULUS)));
+      end
+    endfunction
+
     // Fill the coefficient buffer of one TU, in arrival order
     function void make_coefficients(int size, int style, int qp);
       int width;
@@ -296,6 +331,26 @@ package rdoq_stimulus_pkg;
       for (int i = 0; i < 16; i++) last_rates[i] = 8'(draw(STIMULUS));
       flag_zero = 8'(draw(STIMULUS));
       flag_coded = 8'(draw(STIMULUS));
+    endfunction
+
+    // Lambda near 65,535, scales that place p exactly, cheap nonzero levels after a nonzero
+    function void third_candidate_tables();
+      bit [15:0] lambdas [16];
+      bit [15:0] scales [8];
+      lambdas = '{16'd65535, 16'd65535, 16'd65535, 16'd65534, 16'd65533, 16'd65531, 16'd65527, 16'd65521,
+                  16'd65520, 16'd60000, 16'd256, 16'd1024, 16'd4096, 16'd16384, 16'd32768, 16'd0};
+      scales = '{16'd32768, 16'd16384, 16'd8192, 16'd4096, 16'd2048, 16'd1024, 16'd1000, 16'd65535};
+      realistic_tables();
+      foreach (lambda_values[e]) lambda_values[e] = lambdas[e];
+      foreach (scales[qp]) scale_values[qp] = scales[qp];
+      for (int word = 0; word < 64; word++)
+        for (int s = 0; s < 4; s++) begin
+          rate_words[word][8 * s +: 8] = 8'(8 + below(STIMULUS, 24));
+          rate_words[word][32 + 8 * s +: 8] = 8'((s % 2) ? below(STIMULUS, 4) : 4 + below(STIMULUS, 16));
+        end
+      foreach (last_rates[i]) last_rates[i] = 8'(below(STIMULUS, 12));
+      flag_zero = 8'(below(STIMULUS, 8));
+      flag_coded = 8'(below(STIMULUS, 8));
     endfunction
 
     function void flat_tables(bit [15:0] lambda, bit [15:0] scale, bit [7:0] rate);
