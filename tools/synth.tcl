@@ -52,6 +52,15 @@ set_keep_hierarchy -all -across
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Tighten the ACS loop for synthesis alone
+# The loop from the path costs back to themselves has a 900 ps budget at
+# placement. Against the full period synthesis built its adds as ripple
+# chains (983 ps placed); 760 ps here leaves room for the wires that
+# placement adds. The constraint is not part of the sign-off constraints.
+set acs_registers [get_cells -hierarchical *path_cost*]
+puts "synth: tightening the ACS loop of [llength $acs_registers] registers to 760 ps"
+set_max_delay 760 -from $acs_registers -to $acs_registers
+
 # Synthesize
 puts "synth: synthesizing with $::env(SYNTH_THREADS) threads"
 synthesize -stages $out/stages
