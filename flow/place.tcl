@@ -20,6 +20,27 @@ assign_regions
 buffer_ports -inputs -outputs
 assign_regions
 
+# Keep the port buffers
+# Timing repair removes buffers that it finds of no use, and once took the
+# one on rst_n, which left the pin on the synchronizer flop. Held
+# dont_touch, every port keeps its buffer; repair still buffers the nets
+# behind it.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers port buffers held dont_touch"
+
 # Refine with the chains inside the fences
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
