@@ -160,16 +160,17 @@ signoff-design:
 # each is judged by its own configuration and checked on its own layout.
 OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report
 SIGNOFF_FINAL_CONFIG := signoff/$(TOP)_final.toml
+SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory final-layout
 	@echo "== sign-off of both revisions"
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff-base"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) || failed="$$failed signoff-final"; \
+	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-final"; \
 	for check in $(OWN_CHECKS); do \
 	    $(FINAL_CHECK_MAKE) $$check || failed="$$failed final-$$check"; \
 	done; \

@@ -148,3 +148,51 @@ recorded in ``runs/``.
      - A configuration packet waits until every earlier TU has finished
        its group decision; lambda and scale travel with each TU.
      - ``test=config`` (a lambda load directly after a 32x32 TU).
+
+Findings after the review
+-------------------------
+
+Later runs and tests found these faults. Each row gives the run or test that
+found it and what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LF-1
+     - Timing repair after the clock tree removed the buffer on ``rst_n``
+       (the ACS trial and the first final layout), so the pin met the
+       synchronizer flop and the sign-off's port buffer item failed.
+     - medium
+     - The port buffers are held dont_touch from placement on.
+     - The sign-off's electrical check on both revisions
+       (``runs/009_acs_loop_and_port_buffers.rst``).
+   * - LF-2
+     - The ACS loop placed at 983 ps against its 900 ps budget, because
+       synthesis built the path-cost adds as ripple chains.
+     - low
+     - A 760 ps bound on the loop registers in synthesis alone.
+     - The trial report of both placements (``make base-report``,
+       ``make final-report``).
+   * - LF-3
+     - A 4x4 TU can pause once before its beat 2 on the level bus, which
+       the interface had ruled out. The bench saw it once in
+       ``test=reset,seed=5``.
+     - low
+     - None in the frozen RTL. The interface states the exception, and the
+       throughput of 32x32 TUs is not affected.
+     - Every run checks the level-bus rule with exactly this exception and
+       prints the count of such pauses.
+   * - LF-4
+     - The runs table gave cell area as a cell count, and the integration
+       notes gave the M9 straps a 21.6 um pitch against the 8.1 um of the
+       grid script.
+     - low
+     - Separate columns for cells and area, and the grid pitch corrected.
+     - ``runs/runs.rst``, ``doc/integration.rst``.
+

@@ -441,7 +441,11 @@ A lane runs one coefficient a cycle. The stages are:
 The rate address of coefficient ``k`` needs only the class of ``k - 1``, which
 Q6 gives one cycle earlier, so the read is pipelined ahead of the trellis and
 the loop holds the ACS alone. The ACS loop has at most 900 ps of data path,
-clock-to-output and setup included, at placement.
+clock-to-output and setup included, at placement. Against the full period,
+synthesis builds the path-cost adds as ripple chains and the loop places at
+983 ps. The synthesis script therefore bounds the loop registers to 760 ps,
+a bound that synthesis alone sees, and the loop places at 879 ps in the base
+and 868 ps in the final revision (``runs/009_acs_loop_and_port_buffers.rst``).
 
 The trellis takes one coefficient a cycle with no bubble between CGs, and
 none between TUs when the next TU is already in the other half. A 32x32 TU
@@ -641,6 +645,47 @@ The floorplan counts every flop at the size of its scan flop, since the flow
 swaps them before placement. Clock tree, hold buffers and repair then add
 about four points by the routed layout. Later RTL changes need a reason from
 a report, a review or a failing test.
+
+The synthesis bound on the ACS loop, added after the freeze, grew the base
+netlist from 53,778 to 56,893 cells, so the same outline now holds 52.0% at
+the floorplan and 52.6% at placement.
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision is the frozen RTL with ``eco/third_candidate.patch``
+applied to a copy, synthesized by the base's script and settings. Its layout
+starts from the base's routed database. A query of that database
+(``eco/layout_frame.tcl``) reads the outline, the rows, the macros' places
+and orientations, the taps and the pins. The final floorplan
+(``eco/final_floorplan.tcl``) rebuilds them from the query, fails unless
+rows and taps come out equal to the base's, and copies every pin shape. The
+base's own stages then run from the power grid to GDS under
+``build/final/flow``. ``make final-compare`` compares both routed layouts:
+outline, rows, macros, taps, pin shapes, the order of ``flow/pin_order.txt``
+and the power grid must all be identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - base
+     - final
+   * - synthesized cells
+     - 56,893
+     - 58,537
+   * - utilization at the floorplan (floorplan check)
+     - 51.83%
+     - 52.57%
+   * - utilization at placement (floorplan check)
+     - 52.64%
+     - 53.52%
+
+The requirements expect about 54,000 cells and 55% at the start. The third
+candidate needs only one more residual, squarer, escape product and compare
+per lane, 2.9% more cells and 1.5% more cell area rather than 8%, so the
+final starts at 52.6%. No logic is added to reach a size.
 
 .. code-block:: text
 

@@ -66,6 +66,14 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the scan chains, so shift leaves the two stages as in func"
 
+# Clock gates
+# Mutants that hold a lane's clock enable high change only clock power,
+# which no port shows, so a bench of their own watches the gate cells.
+[[extra_bench]]
+top = "lane_clock_gate_tb"
+files = ["tb/lane_clock_gate_tb.sv"]
+plusargs = ["+seed=1"]
+
 # Faults that the project's own checks must catch
 [[fault]]
 name = "flags_without_reset"

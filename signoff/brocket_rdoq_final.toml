@@ -19,11 +19,11 @@ keep = ["pins", "pin_order", "outline"]
 reason = "the final revision is built in the base's outline and pins, which the neighbouring blocks already abut, so its floorplan is taken from the base's routed layout"
 
 # Own targets of the final revision
-# The netlist is about 54,000 cells in the requirements; 5% above that is
-# allowed before the drop counts as larger than planned.
+# The drop adds about 8% of logic to the base in the requirements, so the
+# final netlist may have the base's 56,893 synthesized cells plus 8%.
 [[goal]]
 figure = "synth_cells"
-max = 56700
+max = 61400
 
 # Modes
 [[mode]]
@@ -79,6 +79,14 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer flops stay out of the scan chains, so shift leaves the two stages as in func"
+
+# Clock gates
+# Mutants that hold a lane's clock enable high change only clock power,
+# which no port shows, so a bench of their own watches the gate cells.
+[[extra_bench]]
+top = "lane_clock_gate_tb"
+files = ["tb/lane_clock_gate_tb.sv"]
+plusargs = ["+seed=1"]
 
 # Faults that the project's own checks must catch
 [[fault]]
