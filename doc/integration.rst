@@ -1,90 +1,499 @@
-Integration notes
-=================
+Brocket-RDOQ integration
+========================
 
-Brocket-RDOQ is delivered as one flat hard block. You place one copy per
-encoding core, abutted on its west edge to the transform block and the
-entropy coder, whose pins already face it.
+Brocket-RDOQ is one flat hard block in ASAP7 with three lanes, clocked at
+900 MHz. You place one copy per encoding core, with its west edge abutted to
+the transform block and the entropy coder, whose pins already face it. The
+block comes in two revisions. The base is the frozen RTL. The final revision
+adds a third candidate level to the quantizer and is built in the base's
+outline, with the same pins in the same places, so you can change from one
+to the other without touching the chip floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - base
+     - final
+   * - RTL
+     - ``rtl/`` as frozen
+     - ``rtl/`` with ``eco/third_candidate.patch``
+   * - routed layout
+     - ``build/flow``
+     - ``build/final/flow``
+   * - sign-off configuration
+     - ``signoff/brocket_rdoq.toml``
+     - ``signoff/brocket_rdoq_final.toml``
+   * - synthesized cells
+     - 56,893
+     - 58,537
+   * - scan flops
+     - 17,429
+     - 17,588
 
 Views
 -----
 
-``make`` builds every view from the committed sources.
+You build the hand-off views from each revision's routed database with
+make. Every view of a revision is written to ``build/views/base`` or
+``build/views/final``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``brocket_rdoq.gds``
+     - the merged GDS of the routed layout
+   * - abstract
+     - ``brocket_rdoq.lef``
+     - the DEF's pin shapes, with every layer from M1 to M9 blocked over the
+       whole die
+   * - netlist
+     - ``brocket_rdoq.v``
+     - the routed netlist, 220 ports
+   * - timing models
+     - ``brocket_rdoq_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one model per corner, holding the arcs of both modes
+   * - parasitics
+     - ``brocket_rdoq_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the routed wires, one file per corner
+   * - constraints
+     - ``brocket_rdoq_func.sdc``, ``brocket_rdoq_shift.sdc``
+     - the constraints of each mode, with the port budgets tied to the
+       register that the routed tree clocks nearest the mean arrival
+
+Each timing model is written in a session with one corner loaded, because
+with several corners loaded the fast model takes the slow clock-to-output
+and hides hold misses at the top. The models are written with ``scan_en``
+free and with no driving cell, so a model holds the arcs of both modes and
+no driver delay. Their clock-to-output arcs and clock tree paths carry no
+derate, while their setup and hold arcs do. The kit has a single extraction
+model, so the three SPEF files come from one extraction, and it gives vias
+no resistance, unlike the extraction of the sign-off runs. The supply pins of
+the abstract are the grid's edge shapes on M1, M2, M5, M6, M8 and M9.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - view
-     - file
-   * - layout
-     - ``build/flow/6_final.gds``, ``build/flow/6_final.def``
-   * - netlist
-     - ``build/flow/6_final.v``
-   * - parasitics
-     - ``build/flow/6_final.spef``
-   * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - pin order
-     - ``flow/pin_order.txt``
+   * - command
+     - result
+   * - ``make views``
+     - the views of both revisions (``make views-base`` or ``make
+       views-final`` for one)
+   * - ``make check-views``
+     - checks that the LEF, every Liberty model, the netlist and the DEF of
+       each revision have the same pins, directions, shapes and layers, and
+       that both abstracts have identical pins
+   * - ``make wrapper-timing``
+     - times each corner's model in a one-instance wrapper in both modes,
+       compares every port check with the flat layout, and fails on a
+       negative port slack
+   * - ``make final-compare``
+     - compares both routed layouts: outline, rows, macros, taps, pin shapes,
+       pin order and power grid must be identical
+   * - ``make handoff``
+     - gathers both routed databases (DEF and database), their views,
+       sign-off configurations and last sign-off reports, the pin-order file,
+       a manifest and ``SHA256SUMS`` into ``build/handoff``
+
+``make handoff`` stops when a report is not of a whole sign-off run, when it
+judged another DEF than the one handed over, or when the two outlines
+differ. The manifest gives the design, the lane count (3), the outline, the
+commit and the sign-off verdict of each revision. You can limit the views,
+check, wrapper and hand-off targets to one revision with
+``VIEWS_REVISIONS=base`` or ``VIEWS_REVISIONS=final``.
 
 Outline and pins
 ----------------
 
-The outline is frozen at 152.496 um by 213.840 um (32,609 um2), 1.40 times
-as high as it is wide. The three buses leave the west edge in the order of
-``flow/pin_order.txt``, north to south: the coefficient bus, the level bus
-and the cost bus. Within each bus the handshake and sideband pins come
-first, then the bits of coefficient position 0, 1, 2 and 3 in turn, so the
-pins of one position of every bus lie together. ``clk`` is at the middle of
-the east edge with ``rst_n`` beside it, and the scan ports are on the south
-edge. The final revision keeps the outline, the pins and their order.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Clock and reset
----------------
-
-Drive ``clk`` at 900 MHz (1.111 ns) in functional mode and 100 MHz in scan
-shift. The insertion delay from the pin to the registers is 241 to 348 ps
-at the slow corner, 175 to 257 ps at the typical one and 139 to 207 ps at
-the fast one, as the clock report (``make clock-report``) read them on the
-signed-off base layout of ``runs/006_signoff_pass.rst``. Port budgets count from the mean clock arrival at the
-block's registers, so the chip's tree must deliver ``clk`` to the pin early
-by that much for the neighbours to see the budgets below.
-
-``rst_n`` is asynchronous and is synchronized inside the block. Hold it low
-for at least four rising edges of ``clk``.
-
-Port budgets
-------------
+   * - item
+     - value
+   * - die and core
+     - 152.496 um x 213.840 um (32,610 um2), 1.40 times as high as wide,
+       long edge west
+   * - rows
+     - 1,814
+   * - macros
+     - 9, three per lane (buffer 256x128, cost record 128x64, rate table
+       64x64), all R0 with pins west
+   * - signal routing
+     - M1 to M7 inside the block, with M8 and M9 carrying only the grid.
+       The abstract blocks every layer over the whole die, so no chip wire
+       crosses the block.
+   * - pins
+     - 220 signal pins and the supplies ``VDD`` and ``VSS``
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 14 10 10 66
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - west
+     - M4
+     - 185
+     - north to south: coefficient bus (82), level bus (68), cost bus (35)
+   * - east
+     - M4
+     - 2
+     - ``clk`` at the middle of the edge, ``rst_n`` 2.16 um south of it
+   * - south
+     - M5
+     - 33
+     - west to east: ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` in
+       pairs from chain 0 to chain 15
+
+Within each bus the handshake and sideband pins come first, then every bit
+of coefficient position 0, position 1, position 2 and position 3 in turn,
+so the pins of one position of all three buses lie together. The cost bus
+has no positions and lists ``cost_data`` from bit 0. The order is kept in
+``flow/pin_order.txt``, which the floorplan reads and the hand-off copies.
+It is identical in both revisions, as ``make final-compare`` showed on the
+two routed layouts (220 pins of each in that order, with identical shapes
+and layers).
+
+Lanes and bus load
+------------------
+
+The block has three lanes. The distributor hands TU ``t`` to lane
+``t mod 3``, and waits for that lane when both halves of its buffer hold a
+TU. A lane takes one coefficient a cycle, and the testbench's workload run
+on 32x32 TUs measured 1.000 coefficients per cycle per lane, against a
+target of 0.9.
+
+The coefficient bus brings four coefficients a beat, at most one beat a
+cycle. Three lanes at full rate take three coefficients a cycle, so on a
+sustained stream of 32x32 TUs the coefficient bus carries 0.75 beats a
+cycle and the lanes, not the bus, set the rate. A 32x32 TU is 256 beats on
+the bus and 1,024 cycles in its lane, so the bus fills a free buffer half in
+a quarter of the lane's time, and ``coef_ready`` falls while the next lane
+in turn has no free half. The level bus carries the same number of beats,
+0.75 a cycle on average, and the beats of one TU leave on consecutive cycles
+while ``lvl_ready`` is high (:doc:`interface` gives the one exception, at
+4x4). The cost bus carries one word per TU and the status words, about one
+word every 341 cycles on 32x32 TUs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
    * - bus
-     - time left to the neighbour
-     - direction
-   * - ``coef_``
-     - 440 ps
-     - inputs arrive, ``coef_ready`` leaves
-   * - ``lvl_``
-     - 440 ps
-     - outputs leave, ``lvl_ready`` arrives
-   * - ``cost_``
-     - 610 ps
-     - outputs leave, ``cost_ready`` arrives
-   * - ``scan_`` (shift)
-     - 4,000 ps
-     - both
+     - load on 32x32 TUs
+     - when the far side stalls
+   * - coefficient
+     - 0.75 beats a cycle
+     - the lanes idle, and a lane runs below 1.000 coefficients a cycle
+       once fewer than 0.75 beats a cycle arrive
+   * - level
+     - 0.75 beats a cycle, in bursts of 256
+     - the cost bus goes on and TUs are taken until every buffer is full,
+       then ``coef_ready`` falls
+   * - cost
+     - one word per TU
+     - each lane holds one decided cost and stops after its next trellis,
+       then ``coef_ready`` falls
 
-Every port is driven or loaded as by ``BUFx2_ASAP7_75t_L`` and 4 fF.
+Clock and port budgets
+----------------------
+
+Drive ``clk`` at 900 MHz (1.111 ns) in functional mode and at 100 MHz
+(10 ns) in scan shift. There is no other clock. Every port budget counts
+from the mean clock arrival at the block's registers, measured from the
+``clk`` pin. To give the neighbours the budgets below, balance the chip's
+tree so that ``clk`` reaches the block's pin earlier than the neighbours'
+registers by that mean arrival at each corner.
+
+The base figures in this guide come from the base layout's sign-off run of
+``runs/009_acs_loop_and_port_buffers.rst``, and the final figures from the
+final layout's sign-off run of ``runs/010_final_signoff.rst``.
+
+.. list-table:: Clock at the registers, from the ``clk`` pin
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - base, run 009
+     - final, run 010
+   * - mean arrival, SS
+     - 264.1 ps
+     - 262.1 ps
+   * - mean arrival, TT
+     - 193.3 ps
+     - 192.0 ps
+   * - mean arrival, FF
+     - 153.8 ps
+     - 152.8 ps
+   * - insertion delay as reported (SS)
+     - 264.1 ps
+     - 262.1 ps
+   * - skew across the registers
+     - 24.4 ps
+     - 24.4 ps
+   * - port registers off the mean, worst corner
+     - 11.9 ps
+     - 13.7 ps
+
+The two revisions differ by 2.0 ps at most, far less than the 55.6 ps that
+sign-off allows the port registers, so one balance of the chip's tree
+serves both.
+
+.. list-table:: Port budgets outside the block, from the mean clock arrival
+   :header-rows: 1
+   :widths: 38 31 31
+
+   * - ports
+     - func
+     - shift
+   * - ``coef_*`` inputs and ``coef_ready``
+     - 440 ps
+     - 4,000 ps
+   * - ``lvl_*`` outputs and ``lvl_ready``
+     - 440 ps
+     - 4,000 ps
+   * - ``cost_*`` outputs and ``cost_ready``
+     - 610 ps
+     - 4,000 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 444 ps (40%)
+     - 4,000 ps
+
+A budget is the time outside the block. An input may arrive up to its
+budget after the clock edge, and an output is valid at least its budget
+before the next edge. For hold the outside counts as no delay, so an input
+must not change before the mean clock arrival of the edge that launches
+the change. Every port is driven as by ``BUFx2_ASAP7_75t_L`` and loaded with
+4 fF. Every port meets a buffer at the pin, and every bus port is registered
+behind it with no logic between, apart from the ready path of a skid buffer
+and the reset AND of ``coef_ready``, ``lvl_valid`` and ``cost_valid``.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. Two flops inside the
+block synchronize it. Hold it low for at least four rising edges of
+``clk``. Its wire from the pin to the first synchronizer flop is bounded by
+one functional period (1,111 ps), with no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - rising edge of ``clk``
+   * - ``coef_ready``, ``lvl_valid`` and ``cost_valid`` low, and every
+       control output known
+     - the second after ``rst_n`` is seen low (the third if it fell inside
+       a setup window)
+   * - ``coef_ready`` high again
+     - after the second edge at which ``rst_n`` is seen high
+   * - first beat taken
+     - the next edge after ``coef_ready`` rises
+
+A reset clears every pipeline, FIFO, counter and handshake, and loses every
+packet, level and cost in flight, so the transform block must restart with
+``coef_first``. The lambda table, the quantizer scales, the last-position
+rates and the flag rates are zero afterwards, and the status counts start
+again. The SRAM contents are not reset. The rate table keeps what it held,
+or is partly written if the reset cut a rate-table packet short, so load
+every table again after a reset before you send TUs. A TU taken before the
+rate table is loaded gets the right beat count, but its levels and cost are
+undefined.
+
+Scan
+----
+
+Every flop except the two reset synchronizer flops is a mux-D scan flop, in
+16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high shifts the
+chains, and it is also the test enable of every clock gate, so every flop is
+clocked in shift. Hold ``scan_en`` low in functional operation. Shift at
+100 MHz at most, with ``scan_in`` and ``scan_en`` arriving up to 4,000 ps
+after the clock and ``scan_out`` sampled up to 4,000 ps before the next edge.
+
+The scan flop has only an inverting output, so a chain inverts at every
+flop. A chain of odd length hands ``scan_out`` the complement of the bit that
+entered ``scan_in``, and a chain of even length hands it the bit itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - revision
+     - not inverting (even length)
+     - inverting (odd length)
+   * - base
+     - chains 3, 6, 9, 12 and 15, 1,090 flops
+     - every other chain, 1,089 flops
+   * - final
+     - chains 3, 7, 11 and 15, 1,100 flops
+     - every other chain, 1,099 flops
+
+The flow cuts the scan flops into 16 bands of equal count from west to
+east, so the lengths follow from the flop count. The scan shift simulation
+passed with the base's lengths and polarities on the layout of
+``runs/006_signoff_pass.rst``, which has the same 17,429 scan flops. It has
+not been run on the layouts of runs 009 and 010, and the final's lengths
+above are those of its stitching.
 
 Power
 -----
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide.
-M8 and M9 both repeat every 8.1 um (``flow/pdn.tcl``), so every 16 um bump
-pad lands on straps of both rails. Static drop is judged with one bump per rail every 50 um, as
-feed points on the M9 straps under a 16 um pad (``signoff/bump_sources.toml``).
-The block's share of the 3% drop budget is the whole 3% (21 mV at the
-typical corner's 0.7 V), so a chip grid above it must add its own drop on
-top and stay within the chip's budget.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide. M8
+and M9 both repeat every 8.1 um, so every 16 um bump pad lands on two straps
+of its own rail. The static drop was judged with one bump per rail every
+50 um, with feed points every 4 um along the M9 straps under each 16 um pad.
+The ``VDD`` bumps are centred at (12.5 + 50i, 12.5 + 50j) um and the ``VSS``
+bumps half a pitch away, at (37.5 + 50i, 37.5 + 50j) um, which gives 15
+``VDD`` and 12 ``VSS`` bumps over the die (``signoff/bump_sources.toml``).
+If your bumps lie elsewhere, the drop below no longer holds.
+
+The block's limit is the whole 3% per rail, 21 mV of the typical corner's
+0.7 V, measured from ideal supplies at those feed points. The drop of the
+bumps, the package and any chip grid above M9 adds to the block's own, so
+the chip must either hold its part to what the block leaves or allot the
+block less.
+
+.. list-table:: Power and static drop, workload run at TT, functional mode
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base, run 009
+     - final, run 010
+   * - power
+     - 67.9 mW
+     - 68.6 mW
+   * - of which the macros
+     - 42.6 mW
+     - 42.6 mW
+   * - worst drop, ``VDD``
+     - 2.51% (17.6 mV)
+     - 2.54% (17.8 mV)
+   * - worst drop, ``VSS``
+     - 2.75% (19.3 mV)
+     - 2.76% (19.3 mV)
+   * - left of 3% for the chip above the bumps
+     - 0.25% (1.7 mV)
+     - 0.24% (1.7 mV)
+
+The final's workload run has the third candidate enabled. In both revisions
+the worst drop lies at lane 2's rate-table macro, at (148.3, 35.5) um.
+
+Final revision
+--------------
+
+The final revision adds a third candidate level per coefficient to the
+quantizer of every lane, ``Lf - 1``, one below the rounded-down level, when
+``Lf`` is 2 or more. It enters the choice of the level with the same rule
+as the other two, and nothing after that choice changes. The ports,
+packets, ordering, reset, scan and port budgets are those of the base, so
+the same chip wiring and constraints serve both. The levels and costs differ
+from the base only where the third candidate wins, which needs ``lambda``
+near 65,535 or a rounded-down level clamped at 4,095.
+
+The final layout is built from a query of the base's routed database. It
+keeps the outline, the rows, the macros' places and orientations, the taps,
+the pin shapes and layers, the pin order and the power grid, and ``make
+final-compare`` found every one of them identical on the two routed layouts
+(1,814 rows, 9 macros, 5,245 taps, 220 pins).
+
+Estimates and timing caveats
+----------------------------
+
+The SRAM views are typical only. The constraints derate them by 10% early
+and late at every corner, twice the derate of the cells, and the static drop
+counts 3.0 mW per 256x128, 0.8 mW per 128x64 and 0.6 mW per 64x64 macro on
+top of what their Liberty gives. Every figure on a path through a macro, the
+power and the static drop are therefore estimates.
+
+The timing models were compared with the flat layout in a wrapper
+(``runs/008_views.rst``, on the base layout of ``runs/006_signoff_pass.rst``).
+A timer that takes the model's clock tree path as balanced at each extreme
+(the longest for late paths and the shortest for early ones) reads 19 to
+69 ps more slack than the flat layout on every port check in func. The
+wrapper therefore clocks the outside at the mean of the model's clock tree
+paths (262.7 ps at SS on that layout), less 5% for setup and plus 5% for
+hold, through a latency on the block's clock pin. Time the models the same
+way at the chip.
+
+.. list-table:: Port slack of the model minus the flat layout, func, in ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - input setup
+     - +4.7
+     - +3.3
+     - +1.6
+   * - input hold
+     - +24.5
+     - +16.1
+     - +10.7
+   * - output setup
+     - +13.6
+     - +8.2
+     - +4.7
+   * - output hold
+     - -5.8
+     - -4.2
+     - -6.6
+
+A positive figure is optimism of the model. On paths into the block, keep a
+hold margin of 25 ps at SS and 11 ps at FF at the top, and on paths out of
+it a setup margin of 14 ps at SS. The model reads the
+bound on ``rst_n`` 145 to 229 ps better than the flat layout, because its
+setup arc already takes off the clock latency that the bound ignores, so
+check ``rst_n`` flat, with the block's netlist and SPEF.
+
+Checked and not checked
+-----------------------
+
+Both sign-off runs named above judged logic, timing, layout and the decks,
+leaving out the testbench, coverage, mutants, gate-level runs, goals and
+faults, and passed every check that they made. The final run also found no change to the base's pins, pin order and
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - base, run 009
+     - final, run 010
+   * - setup slack, func, SS
+     - +26.7 ps
+     - +26.2 ps
+   * - hold slack, func, FF
+     - +8.4 ps
+     - +8.4 ps
+   * - setup slack, shift, SS
+     - +1,059 ps
+     - +1,034 ps
+   * - routed cell area
+     - 11,961 um2
+     - 12,228 um2
+
+The following were not run on the layouts of runs 009 and 010:
+
+- the function group of sign-off and the project's own checks, among them
+  the scan shift simulation, which ``make signoff`` runs
+- the views, which were built, pin-checked and timed in the wrapper only on
+  the base layout of ``runs/006_signoff_pass.rst``, so you must rebuild them
+  with ``make views`` before you use them
+- the compare of both abstracts in ``make check-views``, the final's wrapper
+  timing and ``make handoff`` of both revisions, which needs a whole sign-off
+  run of each revision on the DEF that it hands over
