@@ -341,10 +341,8 @@ entered ``scan_in``, and a chain of even length hands it the bit itself.
 
 The flow cuts the scan flops into 16 bands of equal count from west to
 east, so the lengths follow from the flop count. The scan shift simulation
-passed with the base's lengths and polarities on the layout of
-``runs/006_signoff_pass.rst``, which has the same 17,429 scan flops. It has
-not been run on the layouts of runs 009 and 010, and the final's lengths
-above are those of its stitching.
+of ``make signoff`` shifted every chain of both layouts with these lengths
+and polarities (``runs/010_final_signoff.rst``).
 
 Power
 -----
@@ -487,13 +485,8 @@ outline.
      - 11,961 um2
      - 12,228 um2
 
-The following were not run on the layouts of runs 009 and 010:
-
-- the function group of sign-off and the project's own checks, among them
-  the scan shift simulation, which ``make signoff`` runs
-- the views, which were built, pin-checked and timed in the wrapper only on
-  the base layout of ``runs/006_signoff_pass.rst``, so you must rebuild them
-  with ``make views`` before you use them
-- the compare of both abstracts in ``make check-views``, the final's wrapper
-  timing and ``make handoff`` of both revisions, which needs a whole sign-off
-  run of each revision on the DEF that it hands over
+The function group of the sign-off and the project's own checks ran on both
+layouts in ``runs/010_final_signoff.rst``. The views of both layouts are
+built, pin-checked and timed in the wrapper by ``make views check-views
+wrapper-timing``, and ``make handoff`` gathers them with the reports of the
+whole sign-off runs.

@@ -112,3 +112,58 @@ blank cell was not recorded by that run.
      - 15,326 (synthesis)
      - 32,610
      - ``007_acs_loop_trial.rst``
+   * - ACS bound and port buffers, base
+     - sign-off without the function group, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 68,868 (placed)
+     - 11,961 (routed)
+     - 32,610
+     - ``009_acs_loop_and_port_buffers.rst``
+   * - final revision, first layout
+     - sign-off without the function group, FAIL (electrical)
+     - +27.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 66,921 (placed)
+     - 11,857 (routed)
+     - 32,610
+     - ``009_acs_loop_and_port_buffers.rst``
+   * - final revision, port buffers kept
+     - sign-off without the function group, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 70,751 (placed)
+     - 12,228 (routed)
+     - 32,610
+     - ``009_acs_loop_and_port_buffers.rst``
+   * - make signoff from a fresh clone, base
+     - whole sign-off, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 68,868 (placed)
+     - 11,961 (routed)
+     - 32,610
+     - ``010_final_signoff.rst``
+   * - make signoff from a fresh clone, final
+     - whole sign-off, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 70,751 (placed)
+     - 12,228 (routed)
+     - 32,610
+     - ``010_final_signoff.rst``
