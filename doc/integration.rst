@@ -416,43 +416,58 @@ top of what their Liberty gives. Every figure on a path through a macro, the
 power and the static drop are therefore estimates.
 
 The timing models were compared with the flat layout in a wrapper
-(``runs/008_views.rst``, on the base layout of ``runs/006_signoff_pass.rst``).
+(``make wrapper-timing``, in the release run of ``runs/011_release.rst``).
 A timer that takes the model's clock tree path as balanced at each extreme
 (the longest for late paths and the shortest for early ones) reads 19 to
-69 ps more slack than the flat layout on every port check in func. The
-wrapper therefore clocks the outside at the mean of the model's clock tree
-paths (262.7 ps at SS on that layout), less 5% for setup and plus 5% for
+69 ps more slack than the flat layout on every port check in func
+(``runs/008_views.rst``). The wrapper therefore clocks the outside at the
+mean of the model's clock tree paths, less 5% for setup and plus 5% for
 hold, through a latency on the block's clock pin. Time the models the same
 way at the chip.
 
 .. list-table:: Port slack of the model minus the flat layout, func, in ps
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 12 12 12 12 12 12
 
    * - check
-     - SS
-     - TT
-     - FF
+     - base SS
+     - base TT
+     - base FF
+     - final SS
+     - final TT
+     - final FF
    * - input setup
-     - +4.7
-     - +3.3
-     - +1.6
+     - +2.7
+     - +1.5
+     - +1.7
+     - +4.3
+     - +3.0
+     - +2.4
    * - input hold
-     - +24.5
-     - +16.1
-     - +10.7
+     - +26.7
+     - +16.6
+     - +11.4
+     - +25.9
+     - +15.9
+     - +10.0
    * - output setup
-     - +13.6
-     - +8.2
-     - +4.7
+     - +15.5
+     - +8.7
+     - +5.7
+     - +15.2
+     - +8.3
+     - +4.5
    * - output hold
-     - -5.8
-     - -4.2
-     - -6.6
+     - -7.8
+     - -5.7
+     - -3.8
+     - -5.9
+     - -4.0
+     - -3.0
 
 A positive figure is optimism of the model. On paths into the block, keep a
-hold margin of 25 ps at SS and 11 ps at FF at the top, and on paths out of
-it a setup margin of 14 ps at SS. The model reads the
+hold margin of 27 ps at SS and 12 ps at FF at the top, and on paths out of
+it a setup margin of 16 ps at SS. The model reads the
 bound on ``rst_n`` 145 to 229 ps better than the flat layout, because its
 setup arc already takes off the clock latency that the bound ignores, so
 check ``rst_n`` flat, with the block's netlist and SPEF.
@@ -460,18 +475,19 @@ check ``rst_n`` flat, with the block's netlist and SPEF.
 Checked and not checked
 -----------------------
 
-Both sign-off runs named above judged logic, timing, layout and the decks,
-leaving out the testbench, coverage, mutants, gate-level runs, goals and
-faults, and passed every check that they made. The final run also found no change to the base's pins, pin order and
-outline.
+The whole sign-off of both revisions passed under the release bars in
+``runs/011_release.rst``, with the project's own checks and the compare of
+both layouts. Earlier runs of ``runs/009_acs_loop_and_port_buffers.rst``
+judged the same layouts without the function group. The figures below are
+the same in all of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - figure
-     - base, run 009
-     - final, run 010
+     - base, run 011
+     - final, run 011
    * - setup slack, func, SS
      - +26.7 ps
      - +26.2 ps
@@ -485,8 +501,7 @@ outline.
      - 11,961 um2
      - 12,228 um2
 
-The function group of the sign-off and the project's own checks ran on both
-layouts in ``runs/010_final_signoff.rst``. The views of both layouts are
-built, pin-checked and timed in the wrapper by ``make views check-views
-wrapper-timing``, and ``make handoff`` gathers them with the reports of the
-whole sign-off runs.
+In the same release run, ``make views check-views wrapper-timing handoff``
+built the views of both layouts, found their pins equal across LEF,
+Liberty, netlist and DEF and the two abstracts' pins identical, met every
+port check in the wrapper, and gathered 36 files in ``build/handoff``.

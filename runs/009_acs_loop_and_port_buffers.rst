@@ -89,7 +89,10 @@ revisions, so the row was removed from ``signoff/pending``.
 
 The bound costs the base 3,115 cells (5.8%) and 2.1% of synthesized cell
 area (15,014 to 15,326 um2), and the outline now holds 52.0% at the
-floorplan instead of 51.04%.
+floorplan instead of 51.04%. The floorplan check
+(``scripts/check_floorplan.tcl``), run by hand on each floorplan DEF, reads
+51.83% for the base and 52.57% for the final at the floorplan. At placement
+it reads 52.64% and 53.52%.
 The function group, the own checks and the whole runs of both revisions
 were left to ``make signoff`` from a fresh clone
 (``runs/010_final_signoff.rst``).

@@ -167,3 +167,25 @@ blank cell was not recorded by that run.
      - 12,228 (routed)
      - 32,610
      - ``010_final_signoff.rst``
+   * - release run from a fresh clone, base
+     - whole sign-off, release bars, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 68,868 (placed)
+     - 11,961 (routed)
+     - 32,610
+     - ``011_release.rst``
+   * - release run from a fresh clone, final
+     - whole sign-off, release bars, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 70,751 (placed)
+     - 12,228 (routed)
+     - 32,610
+     - ``011_release.rst``
