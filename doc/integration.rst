@@ -238,6 +238,15 @@ final layout's sign-off run of ``runs/010_final_signoff.rst``.
    * - insertion delay as reported (SS)
      - 264.1 ps
      - 262.1 ps
+   * - insertion range, SS (clock report, run 010)
+     - 230 to 323 ps
+     - 228 to 322 ps
+   * - insertion range, TT (clock report, run 010)
+     - 167 to 235 ps
+     - 166 to 234 ps
+   * - insertion range, FF (clock report, run 010)
+     - 131 to 186 ps
+     - 130 to 186 ps
    * - skew across the registers
      - 24.4 ps
      - 24.4 ps
