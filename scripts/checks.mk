@@ -23,7 +23,7 @@ scan-shift: $(FINAL_NETLIST_VIEW)
 scan-shift-fault: $(FINAL_NETLIST_VIEW)
 	@echo "== scan shift simulation with one chain cut"
 	mkdir -p $(CHECKS_DIR)/scan_fault
-	sed -f tests/faults/scan_chain_cut.sed $< > $(CHECKS_DIR)/scan_fault/6_final.v
+	sed -f tests/cases/scan_chain_cut.sed $< > $(CHECKS_DIR)/scan_fault/6_final.v
 	! python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_fault/6_final.v \
 		--work $(CHECKS_DIR)/scan_fault --jobs $(CHECK_JOBS) | tee $(CHECKS_DIR)/scan_fault/check.log
 	grep -q 'broken' $(CHECKS_DIR)/scan_fault/check.log

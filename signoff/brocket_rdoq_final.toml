@@ -91,13 +91,13 @@ plusargs = ["+seed=1"]
 # Faults that the project's own checks must catch
 [[fault]]
 name = "flags_without_reset"
-patch = "tests/faults/xprop_flag_reset.patch"
+patch = "tests/cases/xprop_flag_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/faults/slvt_everywhere.sh build/final/flow/6_final.def"
+build = "bash tests/cases/slvt_everywhere.sh build/final/flow/6_final.def"
 command = "python3 scripts/check_vt_share.py build/final/flow/6_final.def"
 says = "FAIL"
 needs = ["build/final/flow/6_final.def"]
