@@ -37,7 +37,7 @@ esac
 # so the job runs in the resolved work folder with its inputs one level below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/checker.log" "$work/result.txt"
 mkdir -p "$work/in"
 cd "$work"
 
@@ -47,18 +47,31 @@ macros=$(ls $lib_dir/{fakeram_256x128,fakeram7_128x64,fakeregfile_64x64}.lib)
 libraries=$(printf "'%s', " $cells $macros | sed 's/, $//')
 
 # Copy a netlist with scan_out turned into an inner wire
-strip_scan_out() {
-    perl -0777 -pe '
+# Fill, tap and decap cells are left out of the copy. They have no Liberty
+# view, and the checker drops an instance of an unknown cell without failing,
+# so the report is later required to show no dropped instance at all.
+physical_cells='(?:FILLER|FILLERxp5|TAPCELL|TAPCELL_WITH_FILLER|DECAPx\w+)_ASAP7_75t_\w+'
+copy_netlist() {
+    if [ ! -s "$1" ]; then
+        echo "eqcheck: $1 is missing or empty"
+        exit 4
+    fi
+    PHYSICAL_CELLS=$physical_cells perl -ne '
+        BEGIN { $cells = $ENV{PHYSICAL_CELLS}; $count = 0 }
+        if (/^[ \t]*(?:$cells)[ \t]+\S+[ \t]*\(\s*\)[ \t]*;\s*$/o) { $count++; next }
+        print;
+        END { print STDERR "eqcheck: $count fill, tap and decap cells left out\n" }
+    ' "$1" | perl -0777 -pe '
         s{^(module\s+\S+\s*\([^;]*?)\s*,\s*scan_out\b}{$1}m;
         s{^(\s*)output(\s*\[15:0\]\s*scan_out\s*;)}{$1wire$2}m;
-    ' "$1" > "$2"
+    ' > "$2"
     if grep -q -E '^[ \t]*output[^;]*scan_out' "$2"; then
         echo "eqcheck: scan_out is still an output of $2"
         exit 4
     fi
 }
 echo "eqcheck: copying $netlist"
-strip_scan_out "$netlist" in/net.v
+copy_netlist "$netlist" in/net.v
 
 if [ "$kind" = rtl ]; then
 
@@ -113,7 +126,8 @@ EOF
 
 else
 
-    strip_scan_out "$golden" in/golden.v
+    echo "eqcheck: copying $golden"
+    copy_netlist "$golden" in/golden.v
 
     # Write the job against the synthesized netlist
     # The layout keeps every register name, so registers are paired one to one.
@@ -140,13 +154,81 @@ fi
 # Prove
 echo "eqcheck: proving $netlist"
 set +e
-eqcheck --config job.yaml
-status=$?
+eqcheck --config job.yaml 2>&1 | tee checker.log
+status=${PIPESTATUS[0]}
 set -e
-case $status in
-    0) echo "eqcheck: equivalent" ;;
-    1) echo "eqcheck: NOT equivalent, see $work/report.json" ;;
-    2) echo "eqcheck: no answer within ${budget} s" ;;
-    *) echo "eqcheck: the job could not run (exit $status)" ;;
-esac
-exit $status
+
+# Judge the report
+# Exit code 0 alone is not taken for a pass. The report must also give the
+# verdict, compare every point it found and show no dropped instance.
+set +e
+python3 - "$status" > result.txt <<'PYTHON_END'
+import json
+import re
+import sys
+
+status = int(sys.argv[1])
+verdict_line = ""
+with open("checker.log", errors="replace") as log:
+    for line in log:
+        found = re.search(r"Verdict: (.*)", line)
+        if found:
+            verdict_line = found.group(1).strip()
+
+report = None
+problem = "no readable report.json"
+try:
+    with open("report.json") as file:
+        report = json.load(file)
+except (OSError, ValueError):
+    pass
+
+result = "failed"
+lines = []
+if report is not None:
+    verdict = report.get("verdict")
+    problem = f"exit code {status} with verdict {verdict}"
+    comparison = report.get("comparison") or {}
+    compared = comparison.get("compare_points_compared") or 0
+    comparable = comparison.get("compare_points_comparable") or 0
+    differences = comparison.get("differences_found") or 0
+    dropped = (report.get("counted") or {}).get("instances_dropped")
+    registers = report.get("registers") or {}
+    resources = report.get("resources") or {}
+    if status == 0 and verdict == "EQUIVALENT":
+        if compared == 0 or compared != comparable:
+            problem = f"{compared} of {comparable} compare points compared"
+        elif dropped != [0, 0]:
+            problem = f"instances dropped for want of a model (golden, candidate): {dropped}"
+        else:
+            result = "equal"
+            lines.append(f"compare points proved: {compared}")
+    elif status == 1 and verdict == "NOT-EQUIVALENT" and differences > 0:
+        result = "not-equal"
+        lines.append(f"compare points: {compared}, of which {differences} differ")
+        lines.append(f"first difference: {report.get('why')}")
+    elif status == 2:
+        result = "undecided"
+    if "paired" in registers:
+        unpaired = registers.get("unpaired") or [0, 0]
+        lines.append(f"registers paired: {registers['paired']}, "
+                     f"unpaired: {unpaired[0]} golden, {unpaired[1]} candidate")
+    if resources:
+        lines.append(f"run time: {resources.get('wall_s', 0):.1f} s, "
+                     f"peak memory {resources.get('peak_rss_mb')} MB")
+if not verdict_line:
+    result = "failed"
+    problem = "the checker printed no verdict"
+
+print(f"result: {result}")
+if result == "failed":
+    print(f"problem: {problem}")
+for line in lines:
+    print(line)
+print(f"verdict: {verdict_line or 'none'}")
+sys.exit({"equal": 0, "not-equal": 1, "undecided": 2}.get(result, status or 4))
+PYTHON_END
+judged=$?
+set -e
+sed 's/^/eqcheck: /' result.txt
+exit $judged
