@@ -15,6 +15,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 # Sources, in the order of design.json
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 RTL_FILES := $(call design_list,d["files"])
+DESIGN_RTL_FILES := $(call design_list,d["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
 SRAM_MODELS := $(sort $(wildcard rtl/sram_models/*.v))
@@ -22,8 +23,22 @@ SDC_FILES := constraints/$(TOP).sdc constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
 
+# RTL of release 1.0
+# rtl/ carries the fix of the level-bus pause. The 1.0 layouts, which the
+# spare cells and the ECO start from, are synthesized from a copy of rtl/
+# with that fix taken out again.
+LEVEL_FIX_PATCH := eco/level_pause_fix.patch
+RTL_1_0_BASE := build/release_1_0
+RTL_1_0_DIR := $(RTL_1_0_BASE)/rtl
+RTL_1_0_STAMP := $(RTL_1_0_DIR)/.patched
+RTL_1_0_FILES = $(patsubst rtl/%,$(RTL_1_0_DIR)/%,$(DESIGN_RTL_FILES))
+
+# Synthesis reads the 1.0 RTL for the layouts unless told otherwise
+SYNTH_RTL_FILES ?= $(RTL_1_0_FILES)
+SYNTH_RTL_DEPS ?= $(RTL_1_0_STAMP)
+
 # Handoff between synthesis and the flow
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -54,12 +69,28 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Copy of rtl/ as released in 1.0
+$(RTL_1_0_BASE)/rtl.sha: FORCE
+	$(call stamp_inputs,$(LEVEL_FIX_PATCH),$(LEVEL_FIX_PATCH) $(sort $(shell find rtl -type f)))
+
+$(RTL_1_0_STAMP): $(RTL_1_0_BASE)/rtl.sha
+	@echo "== taking $(LEVEL_FIX_PATCH) out of a copy of rtl/"
+	rm -rf $(RTL_1_0_DIR)
+	cp -r rtl $(RTL_1_0_DIR)
+	patch -p1 -R -d $(RTL_1_0_BASE) --batch --no-backup-if-mismatch < $(LEVEL_FIX_PATCH)
+	touch $@
+
 # Synthesis
-.PHONY: synth
+.PHONY: synth synth-fixed
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp_inputs,$(TOP) $(LANES) $(SYNTH_CLOCK_GATE) $(SYNTH_VERSION),$(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES))
+# Netlist of the fixed RTL, against which the ECO'd layout is proved
+SYNTH_FIXED_DIR := build/synth_fixed
+synth-fixed:
+	$(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_FIXED_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_RTL_DEPS= synth
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(SYNTH_RTL_DEPS)
+	$(call stamp_inputs,$(TOP) $(LANES) $(SYNTH_CLOCK_GATE) $(SYNTH_VERSION),$(SYNTH_RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES))
 
 # Synthesis writes into run/, and the netlist is copied out only when its
 # content changed, so that the layout stages downstream are not redone for
@@ -69,7 +100,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR)/run LANES=$(LANES) SYNTH_SDC=constraints/func.sdc \
-		SYNTH_RTL="$(RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/run/synth.log 2>&1 \
+		SYNTH_RTL="$(SYNTH_RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/run/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/run/synth.log; exit 1; }
 	python3 tools/synth_summary.py $(SYNTH_DIR)/run | tee $(SYNTH_DIR)/summary.txt
 	cmp -s $(SYNTH_DIR)/run/$(TOP).v $@ || cp $(SYNTH_DIR)/run/$(TOP).v $@
@@ -91,7 +122,7 @@ equiv: build/equiv/place/pass
 equiv-synth: build/equiv/synth/pass
 
 build/equiv/synth/inputs.sha: FORCE
-	$(call stamp_inputs,$(LANES) $(EQUIV_VERSION),$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOL_FILES))
+	$(call stamp_inputs,$(LANES) $(EQUIV_VERSION),$(SYNTH_NETLIST) $(SYNTH_RTL_FILES) $(EQUIV_TOOL_FILES))
 
 build/equiv/place/inputs.sha: FORCE
 	$(call stamp_inputs,$(LANES) $(EQUIV_VERSION),$(SYNTH_NETLIST) $(PLACED_NETLIST) $(EQUIV_TOOL_FILES))
@@ -99,7 +130,7 @@ build/equiv/place/inputs.sha: FORCE
 build/equiv/synth/pass: build/equiv/synth/inputs.sha $(SYNTH_NETLIST)
 	@echo "== equivalence of the synthesized netlist with the RTL"
 	rm -f $@
-	LANES=$(LANES) $(EQUIV_RUN) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/run/hints $(@D)/run $(RTL_FILES)
+	LANES=$(LANES) $(EQUIV_RUN) rtl $(SYNTH_NETLIST) $(SYNTH_DIR)/run/hints $(@D)/run $(SYNTH_RTL_FILES)
 	touch $@
 
 build/equiv/place/pass: build/equiv/place/inputs.sha build/equiv/synth/pass $(PLACED_NETLIST)
@@ -214,6 +245,9 @@ vt-share: $(FINAL_DEF)
 
 # Own checks on the routed layout
 include scripts/checks.mk
+
+# Proof of the routed netlist
+include scripts/equiv.mk
 
 # Final RTL drop
 include eco/eco.mk

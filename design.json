@@ -38,7 +38,8 @@
       "+test=levels +seed=7",
       "+test=config +seed=8",
       "+test=staging +seed=9",
-      "+test=third_candidate +seed=10"
+      "+test=third_candidate +seed=10",
+      "+test=short_phases +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,7 +52,8 @@
       "+test=levels +seed=7 +third_candidate",
       "+test=config +seed=8 +third_candidate",
       "+test=staging +seed=9 +third_candidate",
-      "+test=third_candidate +seed=10 +third_candidate"
+      "+test=third_candidate +seed=10 +third_candidate",
+      "+test=short_phases +seed=11 +third_candidate"
     ]
   },
   "spec": "doc/specification.rst",

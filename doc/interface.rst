@@ -130,10 +130,7 @@ row 3; position ``p`` of a beat is column ``p`` of the CG. A TU has 4, 16,
 ``coef_first``.
 
 While ``lvl_ready`` stays high, the beats of one TU leave on consecutive
-cycles, with one exception. A 4x4 TU can leave one idle cycle before its
-beat 2, because the lane releases the first beat when the TU's second
-buffer read is issued, and a trellis access to the buffer between the two
-reads delays the second word. The levels of a TU leave on the level bus in the same order and beat count,
+cycles. The levels of a TU leave on the level bus in the same order and beat count,
 so position ``p`` of a level beat is column ``p`` of the coefficient beat
 that it answers. The TU's RD cost leaves on the cost bus with
 ``cost_status`` low. A 32-bit cost is below ``2^26``.

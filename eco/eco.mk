@@ -31,6 +31,23 @@ $(FINAL_RTL_STAMP): $(FINAL_DIR)/rtl.sha
 	patch -p1 -d $(FINAL_DIR) --batch --forward --no-backup-if-mismatch < $(FINAL_PATCH)
 	touch $@
 
+# Patched copy of the 1.0 RTL, which the final 1.0 layout is synthesized from
+FINAL_RTL_1_0_BASE := $(FINAL_DIR)/release_1_0
+FINAL_RTL_1_0_DIR := $(FINAL_RTL_1_0_BASE)/rtl
+FINAL_RTL_1_0_STAMP := $(FINAL_RTL_1_0_DIR)/.patched
+FINAL_RTL_1_0_FILES = $(patsubst rtl/%,$(FINAL_RTL_1_0_DIR)/%,$(DESIGN_RTL_FILES))
+
+$(FINAL_RTL_1_0_BASE)/rtl.sha: $(RTL_1_0_STAMP) FORCE
+	$(call stamp_inputs,$(FINAL_PATCH),$(FINAL_PATCH) $(RTL_1_0_FILES))
+
+$(FINAL_RTL_1_0_STAMP): $(FINAL_RTL_1_0_BASE)/rtl.sha
+	@echo "== patching a copy of the 1.0 RTL with $(FINAL_PATCH)"
+	rm -rf $(FINAL_RTL_1_0_DIR)
+	cp -r $(RTL_1_0_DIR) $(FINAL_RTL_1_0_DIR)
+	rm -f $(FINAL_RTL_1_0_DIR)/.patched
+	patch -p1 -d $(FINAL_RTL_1_0_BASE) --batch --forward --no-backup-if-mismatch < $(FINAL_PATCH)
+	touch $@
+
 # Bench on the patched RTL, with the model's third candidate
 final-bench: $(FINAL_BENCH_BIN)
 	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
@@ -67,6 +84,7 @@ $(FINAL_BENCH_BIN): $(FINAL_BENCH_DIR)/inputs.sha $(FINAL_RTL_STAMP)
 FINAL_FRAME := $(FINAL_FLOW_DIR)/base_frame.tcl
 FINAL_BASE_LAYOUT ?= $(FLOW_RESULTS)
 FINAL_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FINAL_SYNTH_DIR) RTL_FILES="$(FINAL_RTL_FILES)" \
+	SYNTH_RTL_FILES="$(FINAL_RTL_1_0_FILES)" SYNTH_RTL_DEPS=$(FINAL_RTL_1_0_STAMP) \
 	FLOW_RESULTS=$(FINAL_FLOW_DIR) FLOW_REPORTS=$(FINAL_FLOW_DIR)/reports FLOW_LOGS=$(FINAL_FLOW_DIR)/logs \
 	FLOORPLAN_SCRIPT=eco/final_floorplan.tcl FLOORPLAN_INPUTS=$(FINAL_FRAME) FINAL_FRAME=$(FINAL_FRAME) \
 	FINAL_BASE_LAYOUT=$(FINAL_BASE_LAYOUT)
@@ -77,8 +95,14 @@ FINAL_CHECK_MAKE = $(FINAL_MAKE) CHECKS_DIR=$(FINAL_DIR)/checks XPROP_DIR=$(FINA
 
 .PHONY: final-frame final-layout
 
-final-synth: $(FINAL_RTL_STAMP)
+final-synth: $(FINAL_RTL_1_0_STAMP)
 	$(FINAL_MAKE) synth
+
+# Netlist of the fixed final RTL, against which the final ECO'd layout is proved
+FINAL_SYNTH_FIXED_DIR := $(FINAL_DIR)/synth_fixed
+.PHONY: final-synth-fixed
+final-synth-fixed: $(FINAL_RTL_STAMP)
+	$(FINAL_MAKE) SYNTH_DIR=$(FINAL_SYNTH_FIXED_DIR) SYNTH_RTL_FILES="$(FINAL_RTL_FILES)" SYNTH_RTL_DEPS= synth
 
 # Query the frame of the base's routed layout
 # Outline, rows, macros, taps and pins are read from the base database. The

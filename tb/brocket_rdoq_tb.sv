@@ -110,7 +110,11 @@ module brocket_rdoq_tb;
   int          tus_checked = 0;
   int          stream_beat = 0;
   bit          ready_unbroken = 1'b0;
-  int          short_tu_pauses = 0;
+  int          stream_serial = -1;
+  int          stream_lane = 0;
+  int          level_tus = 0;
+  int          level_pauses [LANES] = '{default: 0};
+  int          short_tus [LANES] = '{default: 0};
   logic [1:0]  stream_size = '0;
   logic [9:0]  stream_last_pos = '0;
   bit          lvl_held = 1'b0;
@@ -119,6 +123,7 @@ module brocket_rdoq_tb;
   logic [32:0] cost_held_value = '0;
   int          coef_ready_low_run = 0;
   int          first_level_cycle [int];
+  int          first_level_lane [int];
   int          taken_cycle [$];
 
   function automatic void fail(string message);
@@ -138,11 +143,19 @@ module brocket_rdoq_tb;
                      serial, s.tu_size, s.qp, s.lambda_idx, s.lambda, s.scale, note, s.last_group);
   endfunction
 
+  function automatic string lane_counts(int counts [LANES]);
+    string text;
+    text = $sformatf("lane 0 %0d", counts[0]);
+    for (int lane = 1; lane < LANES; lane++) text = {text, $sformatf(", lane %0d %0d", lane, counts[lane])};
+    return text;
+  endfunction
+
   task automatic finish_run();
     $display("[%0d] %s: %0d beats taken, %0d level beats, %0d TU costs, %0d status words, %0d resets, %0d errors",
              cycle, test_name, beats_taken, level_beats, cost_words, status_words, resets_seen, errors);
     $display("[%0d] model: %s", cycle, model.case_counts());
-    $display("[%0d] %0d idle cycles before beat 2 of a 4x4 TU", cycle, short_tu_pauses);
+    $display("[%0d] level bus: %0d idle cycles inside TUs with lvl_ready high (%s)", cycle, level_pauses.sum(),
+             lane_counts(level_pauses));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -192,7 +205,7 @@ module brocket_rdoq_tb;
       if (!source_loaded && stimulus != null && stimulus.queue.size() > 0) begin
         source_beat = stimulus.queue.pop_front();
         source_loaded = 1'b1;
-        source_idle = 0;
+        source_idle = int'(source_beat.idle_before);
         if (!source_beat.after_reset && gap_percent > 0 && stimulus.below(SOURCE, 100) < gap_percent)
           source_idle = 1 + stimulus.below(SOURCE, gap_max);
       end
@@ -245,6 +258,9 @@ module brocket_rdoq_tb;
       if (lvl_first !== 1'b1) fail("first level beat of a TU without lvl_first");
       stream_size = lvl_tu_size;
       stream_last_pos = lvl_last_pos;
+      stream_lane = level_tus % LANES;
+      if (lvl_tu_size === 2'd0) short_tus[stream_lane]++;
+      stream_serial = (model.level_queue.size() > 0) ? model.level_queue[0].tu_serial : -1;
     end else begin
       if (lvl_first !== 1'b0) fail($sformatf("lvl_first on beat %0d of a TU", stream_beat));
       if (lvl_tu_size !== stream_size || lvl_last_pos !== stream_last_pos)
@@ -262,6 +278,7 @@ module brocket_rdoq_tb;
     if (lvl_last !== (stream_beat == beats - 1))
       fail($sformatf("lvl_last is %b on beat %0d of a TU of %0d beats", lvl_last, stream_beat, beats));
     stream_beat = (lvl_last === 1'b1 || stream_beat >= beats - 1) ? 0 : stream_beat + 1;
+    if (stream_beat == 0) level_tus++;
 
     // Model
     if (model.level_queue.size() == 0) begin
@@ -269,7 +286,10 @@ module brocket_rdoq_tb;
       return;
     end
     expected = model.level_queue.pop_front();
-    if (expected.first) first_level_cycle[expected.tu_serial] = cycle;
+    if (expected.first) begin
+      first_level_cycle[expected.tu_serial] = cycle;
+      first_level_lane[expected.tu_serial] = stream_lane;
+    end
     if (lvl_data !== expected.data) begin
       for (int p = 0; p < 4; p++) begin
         level = lvl_data[13 * p +: 13];
@@ -363,11 +383,11 @@ module brocket_rdoq_tb;
 
       // The beats of a TU leave back to back while lvl_ready stays high
       if (stream_beat != 0 && lvl_ready !== 1'b1) ready_unbroken = 1'b0;
-      // A 4x4 TU may pause before beat 2, because the lane releases its first beat once the
-      // second read is issued rather than once its data is back. Count those pauses apart.
       if (stream_beat != 0 && ready_unbroken && rst_n === 1'b1 && lvl_valid !== 1'b1) begin
-        if (stream_size == 2'd0 && stream_beat == 2) short_tu_pauses++;
-        else fail($sformatf("idle cycle inside a TU on the level bus after beat %0d", stream_beat - 1));
+        level_pauses[stream_lane]++;
+        fail($sformatf("level bus idle before beat %0d of a %0dx%0d TU in lane %0d, with lvl_ready high since its first beat: %s",
+                       stream_beat, 4 << stream_size, 4 << stream_size, stream_lane,
+                       (stream_serial < 0) ? "TU not expected" : tu_text(stream_serial)));
       end
       if (lvl_valid === 1'b1 && lvl_ready) check_level_beat();
       if (cost_valid === 1'b1 && cost_ready) check_cost_word();
@@ -388,6 +408,7 @@ module brocket_rdoq_tb;
       resets_seen++;
       model.reset_state();
       stream_beat = 0;
+      level_tus = 0;
       lvl_held = 1'b0;
       cost_held = 1'b0;
     end
@@ -549,6 +570,95 @@ module brocket_rdoq_tb;
       wait_drained();
       if (round % LANES == LANES - 1)
         $display("[%0d] staging: cost bus released after %0d cycles in every lane", cycle, 40 + offset);
+    end
+  endtask
+
+  // 4x4 TUs against the other half of their lane
+  int          short_crossed [2][LANES];
+  bit [15:0]   short_phases [2][LANES];
+
+  // Count a 4x4 TU whose first level beat falls between the last coefficient beat and
+  // the first level beat of the next TU in its lane. The phase is the source-side offset
+  // between the two TUs, taken modulo the 16 cycles of one CG.
+  function automatic void count_short_crossing(int part, int serial, int other_last_beat, int phase);
+    int lane;
+    if (!first_level_cycle.exists(serial) || !first_level_cycle.exists(serial + LANES)) return;
+    if (first_level_cycle[serial] <= other_last_beat || first_level_cycle[serial] >= first_level_cycle[serial + LANES])
+      return;
+    lane = first_level_lane[serial];
+    short_crossed[part][lane]++;
+    short_phases[part][lane][phase % 16] = 1'b1;
+  endfunction
+
+  task automatic test_short_phases();
+    int serial;
+    int first_beat;
+    int last_beat;
+    int release_cycle;
+    int covered;
+    string against [2];
+
+    foreach (short_crossed[part, lane]) begin
+      short_crossed[part][lane] = 0;
+      short_phases[part][lane] = '0;
+    end
+    stimulus.realistic_tables();
+    stimulus.load_tables(1'b1);
+    wait_drained();
+
+    // Source gaps before an 8x8 TU
+    // The 8x8 TU follows the 4x4 TU in the same lane after a gap of 0 to 31 cycles, so
+    // the buffer reads of its CGs meet the two output reads of the 4x4 TU at every phase
+    // of the 16-cycle CG period. Four TUs a round move the next round to the next lane.
+    for (int round = 0; round < 32 * LANES; round++) begin
+      serial = model.tu_serial;
+      first_beat = taken_cycle.size();
+      for (int t = 0; t < 3; t++) stimulus.random_tu(0, STYLE_REAL);
+      stimulus.idle(round / LANES);
+      stimulus.random_tu(1, STYLE_REAL);
+      wait_sent();
+      last_beat = taken_cycle[$];
+      wait_drained();
+      count_short_crossing(0, serial, last_beat, last_beat - taken_cycle[first_beat + 3]);
+      if (round % (8 * LANES) == 8 * LANES - 1)
+        $display("[%0d] short_phases: source gaps up to %0d cycles in every lane", cycle, round / LANES);
+    end
+
+    // Cost-bus hold during a 16x16 trellis
+    // Source gaps alone never bring the write-backs of the next TU onto the output reads,
+    // because that TU is filled too late. The held cost bus keeps the group decision of
+    // the 4x4 TU 5 waiting while the 16x16 TU 8 runs its trellis in the same lane, and
+    // 16 successive release times start the 4x4 output at every phase of that trellis.
+    // The tenth TU moves the next round to the next lane.
+    for (int round = 0; round < 16 * LANES; round++) begin
+      serial = model.tu_serial + 5;
+      cost_stall = 1'b1;
+      for (int t = 0; t < 8; t++) stimulus.random_tu(0, STYLE_REAL);
+      stimulus.random_tu(2, STYLE_REAL);
+      wait_sent();
+      last_beat = taken_cycle[$];
+      repeat (40 + round / LANES) @(posedge clk);
+      cost_stall = 1'b0;
+      release_cycle = cycle;
+      stimulus.random_tu(0, STYLE_REAL);
+      wait_drained();
+      count_short_crossing(1, serial, last_beat, release_cycle - last_beat);
+      if (round % (8 * LANES) == 8 * LANES - 1)
+        $display("[%0d] short_phases: cost bus released up to %0d cycles late in every lane", cycle, round / LANES);
+    end
+
+    // Report each lane
+    against = '{"against an 8x8 TU", "against a 16x16 trellis"};
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[%0d] short_phases: lane %0d: %0d 4x4 TUs sent, %0d of them %s (%0d of 16 phases) and %0d %s (%0d of 16 phases)",
+               cycle, lane, short_tus[lane], short_crossed[0][lane], against[0], $countones(short_phases[0][lane]),
+               short_crossed[1][lane], against[1], $countones(short_phases[1][lane]));
+      if (short_tus[lane] == 0) fail($sformatf("short_phases: no 4x4 TU in lane %0d", lane));
+      for (int part = 0; part < 2; part++) begin
+        covered = $countones(short_phases[part][lane]);
+        if (covered < 16)
+          fail($sformatf("short_phases: only %0d of 16 phases covered in lane %0d %s", covered, lane, against[part]));
+      end
     end
   endtask
 
@@ -993,6 +1103,7 @@ module brocket_rdoq_tb;
     limit = 60000;
     wait (cycle > 0);
     if (test_name == "workload") limit = 40000;
+    if (test_name == "short_phases") limit = 80000;
     while (cycle < limit) @(posedge clk);
     fail($sformatf("watchdog: %s did not finish in %0d cycles", test_name, limit));
     finish_run();
@@ -1024,6 +1135,7 @@ module brocket_rdoq_tb;
       "config": test_config();
       "staging": test_staging();
       "third_candidate": test_third_candidate();
+      "short_phases": test_short_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

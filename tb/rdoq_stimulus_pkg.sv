@@ -30,6 +30,7 @@ package rdoq_stimulus_pkg;
     bit [6:0]  qp;
     bit [3:0]  lambda_idx;
     bit        after_reset;
+    bit [7:0]  idle_before;
   } source_beat_t;
 
   class rdoq_stimulus;
@@ -38,6 +39,7 @@ package rdoq_stimulus_pkg;
     bit                 scramble_sideband;
     source_beat_t       queue [$];
     int                 tus_queued;
+    int                 next_idle;
 
     // Tables as last sent
     logic signed [15:0] coef_buffer [MAX_COEFS];
@@ -55,6 +57,7 @@ package rdoq_stimulus_pkg;
       for (int i = 0; i < 64; i++) void'(draw(i % 4));
       scramble_sideband = 1'b0;
       tus_queued = 0;
+      next_idle = 0;
       foreach (coef_buffer[i]) coef_buffer[i] = '0;
       foreach (lambda_values[i]) lambda_values[i] = '0;
       foreach (scale_values[i]) scale_values[i] = '0;
@@ -92,6 +95,8 @@ package rdoq_stimulus_pkg;
       beat.first = first;
       beat.last = last;
       beat.after_reset = after_reset;
+      beat.idle_before = 8'(next_idle);
+      next_idle = 0;
       if (first || !scramble_sideband) begin
         beat.cfg = cfg;
         beat.tu_size = tu_size;
@@ -104,6 +109,11 @@ package rdoq_stimulus_pkg;
         beat.lambda_idx = 4'(draw(STIMULUS));
       end
       queue.push_back(beat);
+    endfunction
+
+    // Hold the next queued beat back for a number of idle cycles
+    function void idle(int cycles);
+      next_idle = (cycles > 255) ? 255 : cycles;
     endfunction
 
     function void stray_beat();
