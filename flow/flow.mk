@@ -64,6 +64,20 @@ export SETUP_MARGIN ?= 0
 # Routing
 export ROUTE_ADJUSTMENT ?= 0.25
 
+# Spare cells, placed on the routed layout in groups on a grid
+# The names stay outside the stage settings above, so that adding the stage
+# left the stamps of the earlier stages as they were.
+SPARE_MIX ?= NAND2x1 3 NOR2x1 3 INVx1 3 AND2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 BUFx2 2 SDFHx1 2
+SPARE_PITCH_Y ?= 30
+SPARE_MAX_DISTANCE ?= 15
+SPARE_MAX_DISTANCE_CELL ?= 30
+export SPARE_MIX SPARE_PITCH_Y SPARE_MAX_DISTANCE SPARE_MAX_DISTANCE_CELL
+SPARE_SETTINGS = SPARE_MIX=$(SPARE_MIX) SPARE_PITCH_Y=$(SPARE_PITCH_Y) \
+	SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SPARE_MAX_DISTANCE_CELL=$(SPARE_MAX_DISTANCE_CELL)
+
+# Last stage of the layout, which the GDS, the picture and sign-off read
+LAYOUT_STAGE ?= 6_final
+
 # Floorplan script, and what it reads beyond the netlist
 # A later revision in a frozen frame gives its own script and the frame.
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
@@ -74,7 +88,7 @@ FLOW_STAGE = mkdir -p $(FLOW_LOGS) && FLOW_FROM=$(1) $(PNR) $(PNR_FLAGS) \
 
 FLOW_SETUP = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
 
-.PHONY: floorplan pdn place cts route final gds layout-image flow flow-check eco
+.PHONY: floorplan pdn place cts route final spares gds layout-image flow flow-check eco
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 pdn: $(FLOW_RESULTS)/2_pdn.odb
@@ -82,7 +96,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-gds: $(FLOW_RESULTS)/6_final.gds
+spares: $(FLOW_RESULTS)/7_spares.odb
+gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds
 layout-image: $(FLOW_RESULTS)/images/layout.png
 flow: gds layout-image
 
@@ -98,7 +113,7 @@ STAGE_PATHS = FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_STAGE FLOW_SETUP
 STAGE_SETTINGS = $(foreach name,$(sort $(filter-out $(STAGE_PATHS),$(filter FLOW_% FLOOR_% SCAN_% PLACE_% CTS_% HOLD_% SETUP_% ROUTE_%,$(.VARIABLES)))),$(name)=$($(name)))
 
 define stage_stamp
-	$(file >$@.new,$(STAGE_SETTINGS))
+	$(file >$@.new,$(STAGE_SETTINGS)$(if $(2), $(2)))
 	@sha256sum $(1) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
 endef
@@ -122,10 +137,13 @@ $(FLOW_RESULTS)/5_route.sha: $(FLOW_RESULTS)/4_cts.sha FORCE
 $(FLOW_RESULTS)/6_final.sha: $(FLOW_RESULTS)/5_route.sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/final.tcl)
 
-$(FLOW_RESULTS)/6_gds.sha: $(FLOW_RESULTS)/6_final.sha FORCE
+$(FLOW_RESULTS)/7_spares.sha: $(FLOW_RESULTS)/6_final.sha FORCE
+	$(call stage_stamp,$< $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS))
+
+$(FLOW_RESULTS)/$(LAYOUT_STAGE)_gds.sha: $(FLOW_RESULTS)/$(LAYOUT_STAGE).sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/gds_merge.py)
 
-$(FLOW_RESULTS)/6_image.sha: $(FLOW_RESULTS)/6_final.sha FORCE
+$(FLOW_RESULTS)/$(LAYOUT_STAGE)_image.sha: $(FLOW_RESULTS)/$(LAYOUT_STAGE).sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/unit_picture.py)
 
 # Stages
@@ -153,15 +171,19 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.sha $(FLOW_RESULTS)/5_route
 	@echo "== fill and final views"
 	$(call FLOW_STAGE,5_route,6_final,final.tcl)
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_gds.sha $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/7_spares.odb: $(FLOW_RESULTS)/7_spares.sha $(FLOW_RESULTS)/6_final.odb
+	@echo "== spare cells"
+	$(call FLOW_STAGE,6_final,7_spares,spares.tcl)
+
+$(FLOW_RESULTS)/$(LAYOUT_STAGE).gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE)_gds.sha $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 	@echo "== GDS merge"
-	$(KLAYOUT) -zz -rd def_file=$(FLOW_RESULTS)/6_final.def -rd gds_file=$@ \
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_RESULTS)/$(LAYOUT_STAGE).def -rd gds_file=$@ \
 		-rd platform=$(FLOW_PLATFORM) -r $(FLOW_DIR)/gds_merge.py
 
-$(FLOW_RESULTS)/images/layout.png: $(FLOW_RESULTS)/6_image.sha $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/images/layout.png: $(FLOW_RESULTS)/$(LAYOUT_STAGE)_image.sha $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 	@echo "== layout picture"
 	mkdir -p $(dir $@)
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/unit_picture.py $(FLOW_RESULTS)/6_final.def $@
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/unit_picture.py $(FLOW_RESULTS)/$(LAYOUT_STAGE).def $@
 
 # Apply an ECO to the routed layout
 export ECO_EDITS ?=
