@@ -5,12 +5,21 @@ HANDOFF_DIR ?= build/handoff
 VIEWS_REVISIONS ?= base final
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_CASES := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(corner)_$(mode)))
+
+# The wrapper also times the flow mode, with scan_en free at the func period,
+# because no other mode times the scan_en arcs that the models hold.
+WRAPPER_MODES := $(VIEWS_MODES) flow
+WRAPPER_CASES := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(WRAPPER_MODES),$(corner)_$(mode)))
 
 # The outside clock of the wrapper varies by the 5% of the constraints' derates.
 WRAPPER_CLOCK_VARIATION ?= 0.05
 
+# Pessimism of the delivered models over the flat layout, in ps
+VIEWS_LIBERTY_MARGIN ?= 2
+
 # Routed layout, sign-off configuration and last whole sign-off run of each revision
+# Every view is written from the stage VIEWS_STAGE of the layout.
+VIEWS_STAGE ?= 6_final
 VIEWS_FLOW_base ?= build/flow
 VIEWS_FLOW_final ?= build/final/flow
 VIEWS_SIGNOFF_base ?= signoff/$(TOP).toml
@@ -23,11 +32,24 @@ VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$
 
 # One session of the router on a revision: revision, script, log name, settings
 views_session = mkdir -p $(VIEWS_DIR)/$(1)/logs && \
-	VIEWS_DB=$(VIEWS_FLOW_$(1))/6_final.odb VIEWS_OUT=$(VIEWS_DIR)/$(1) $(4) \
+	VIEWS_DB=$(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).odb VIEWS_OUT=$(VIEWS_DIR)/$(1) $(4) \
 	$(PNR) $(PNR_FLAGS) $(2) > $(VIEWS_DIR)/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -20 $(VIEWS_DIR)/$(1)/logs/$(3).log; echo "$(1): $(3) failed"; exit 1; }
 
+# Corner and mode of a wrapper case such as SS_func
+case_corner = $(word 1,$(subst _, ,$(1)))
+case_mode = $(word 2,$(subst _, ,$(1)))
+
+# One wrapper session: revision, view, case, settings
+wrapper_session = $(call views_session,$(1),scripts/wrapper_timing.tcl,wrapper_$(2)_$(3),WRAPPER_VIEW=$(2) \
+	VIEWS_CORNER=$(call case_corner,$(3)) WRAPPER_MODE=$(call case_mode,$(3)) \
+	WRAPPER_OUT=$(VIEWS_DIR)/$(1)/wrapper WRAPPER_RESULT=$(VIEWS_DIR)/$(1)/wrapper/$(2)_$(3).txt \
+	WRAPPER_SDC_DIR=$(if $(filter flow,$(call case_mode,$(3))),$(VIEWS_DIR)/sdc,constraints) \
+	WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) $(4)) && \
+	grep '^wrapper-timing' $(VIEWS_DIR)/$(1)/logs/wrapper_$(2)_$(3).log
+
 .PHONY: views check-views check-views-fault wrapper-timing wrapper-timing-fault handoff
+.PHONY: wrapper-timing-fault-margin wrapper-timing-fault-budget
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
 wrapper-timing: $(addprefix wrapper-timing-,$(VIEWS_REVISIONS))
@@ -42,6 +64,10 @@ $(VIEWS_DIR)/sdc/model.sdc: $(VIEWS_DIR)/sdc/model.sha
 	{ echo "set ::sdc_mode flow"; sed '/^ *set_driving_cell/d' constraints/$(TOP).sdc; } > $@
 	! grep -q set_driving_cell $@
 
+# Constraints of the flow mode in the wrapper
+$(VIEWS_DIR)/sdc/flow.sdc: $(VIEWS_DIR)/sdc/model.sha
+	{ echo "set ::sdc_mode flow"; cat constraints/$(TOP).sdc; } > $@
+
 define views_rules
 .PHONY: views-$(1) wrapper-timing-$(1) handoff-$(1)
 
@@ -50,13 +76,13 @@ views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES))
 
 # Stamps of the routed layout and of the scripts
 $(VIEWS_DIR)/$(1)/db.sha: FORCE
-	@for file in $(addprefix $(VIEWS_FLOW_$(1))/,6_final.odb 6_final.def 6_final.gds); do \
+	@for file in $(addprefix $(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).,odb def gds); do \
 	    test -s $$$$file || { echo "views-$(1): $$$$file is missing"; exit 1; }; \
 	done
-	$$(call stamp_inputs,$(1),$(addprefix $(VIEWS_FLOW_$(1))/,6_final.odb 6_final.def))
+	$$(call stamp_inputs,$(1),$(addprefix $(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).,odb def))
 
 $(VIEWS_DIR)/$(1)/gds.sha: $(VIEWS_DIR)/$(1)/db.sha FORCE
-	$$(call stamp_inputs,$(1),$(VIEWS_FLOW_$(1))/6_final.gds)
+	$$(call stamp_inputs,$(1),$(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).gds)
 
 $(VIEWS_DIR)/$(1)/layout.sha: $(VIEWS_DIR)/$(1)/db.sha FORCE
 	$$(call stamp_inputs,$(PNR_VERSION),$$< flow/views.tcl)
@@ -72,59 +98,78 @@ $(VIEWS_DIR)/$(1)/wrapper.sha: $(VIEWS_DIR)/$(1)/db.sha FORCE
 
 # Layout views
 $(VIEWS_DIR)/$(1)/$(TOP).gds: $(VIEWS_DIR)/$(1)/gds.sha
-	cp $(VIEWS_FLOW_$(1))/6_final.gds $$@
+	cp $(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).gds $$@
 
 $(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).spef)) &: \
 		$(VIEWS_DIR)/$(1)/layout.sha
 	@echo "== views-$(1): abstract, netlist and parasitics"
 	$$(call views_session,$(1),$(FLOW_DIR)/views.tcl,layout,)
 
-# Timing models, one corner a session
+# Raw timing models, one corner a session
 # With several corners loaded, the fast model takes the slow clock-to-output
 # and hides hold misses at the top.
-$(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/model.sha $(VIEWS_DIR)/$(1)/$(TOP)_%.spef
-	@echo "== views-$(1): timing model at $$*"
-	$$(call views_session,$(1),$(FLOW_DIR)/views_model.tcl,model_$$*,VIEWS_CORNER=$$* VIEWS_SDC=$(VIEWS_DIR)/sdc/model.sdc)
+$(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/model.sha $(VIEWS_DIR)/$(1)/$(TOP)_%.spef
+	@echo "== views-$(1): raw timing model at $$*"
+	$$(call views_session,$(1),$(FLOW_DIR)/views_model.tcl,model_$$*,VIEWS_CORNER=$$* \
+		VIEWS_SDC=$(VIEWS_DIR)/sdc/model.sdc VIEWS_RAW_LIB=$$@)
 
 # Constraints of each mode, resolved on the routed tree at the slow corner
 $(VIEWS_DIR)/$(1)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(1)/sdc.sha $(VIEWS_DIR)/$(1)/$(TOP)_SS.spef
 	@echo "== views-$(1): constraints of $$*"
 	$$(call views_session,$(1),$(FLOW_DIR)/views_sdc.tcl,sdc_$$*,VIEWS_CORNER=SS VIEWS_MODE=$$* VIEWS_SDC_DIR=constraints)
 
-# Port timing of the flat layout and of the model in a wrapper
-wrapper-timing-$(1): $(VIEWS_DIR)/$(1)/wrapper/summary.txt
-	@cat $$<
-	@echo "wrapper-timing-$(1): every port check met in the wrapper"
-
-$(VIEWS_DIR)/$(1)/wrapper/flat_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha \
+# Port timing of the flat layout
+$(VIEWS_DIR)/$(1)/wrapper/flat_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
 		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
 	@mkdir -p $$(@D)
-	$$(call views_session,$(1),scripts/wrapper_timing.tcl,wrapper_flat_$$*,WRAPPER_VIEW=flat \
-		VIEWS_CORNER=$$(word 1,$$(subst _, ,$$*)) WRAPPER_MODE=$$(word 2,$$(subst _, ,$$*)) \
-		WRAPPER_OUT=$$(@D) WRAPPER_SDC_DIR=constraints WRAPPER_DEF=$(VIEWS_FLOW_$(1))/6_final.def \
-		WRAPPER_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_$$(word 1,$$(subst _, ,$$*)).spef)
-	@grep '^wrapper-timing' $(VIEWS_DIR)/$(1)/logs/wrapper_flat_$$*.log
+	$$(call wrapper_session,$(1),flat,$$*,WRAPPER_DEF=$(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).def \
+		WRAPPER_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_$$(call case_corner,$$*).spef)
 
-$(VIEWS_DIR)/$(1)/wrapper/compare_%.txt: $(VIEWS_DIR)/$(1)/wrapper/flat_%.txt \
+# Port timing of the raw models in a wrapper
+$(VIEWS_DIR)/$(1)/wrapper/raw_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
+		$(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).lef $(foreach corner,$(VIEWS_CORNERS),raw/$(TOP)_$(corner).lib))
+	@mkdir -p $$(@D)
+	$$(call wrapper_session,$(1),raw,$$*,WRAPPER_LEF=$(VIEWS_DIR)/$(1)/$(TOP).lef \
+		WRAPPER_LIB=$(VIEWS_DIR)/$(1)/raw/$(TOP)_$$(call case_corner,$$*).lib)
+
+# Delivered timing models
+# Each arc of a port check is moved to the pessimistic side of the flat
+# layout, by the largest gap of every mode in the wrapper.
+$(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib $(VIEWS_DIR)/margin.sha \
+		$(foreach view,flat raw,$(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/$(view)_%_$(mode).txt))
+	@echo "== views-$(1): timing model at $$* with $(VIEWS_LIBERTY_MARGIN) ps margin over the flat layout"
+	python3 scripts/liberty_margin.py --model $$< --margin $(VIEWS_LIBERTY_MARGIN) \
+		--flat $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/flat_$$*_$(mode).txt) \
+		--raw $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/raw_$$*_$(mode).txt) \
+		--shifts $(VIEWS_DIR)/$(1)/wrapper/shifts_$$*.txt --out $$@
+
+# Port timing of the delivered models in a wrapper
+wrapper-timing-$(1): $(VIEWS_DIR)/$(1)/wrapper/summary.txt
+	@cat $$<
+	@echo "wrapper-timing-$(1): every port check met in the wrapper, and none above the flat slack"
+
+$(VIEWS_DIR)/$(1)/wrapper/block_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
 		$(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib))
-	$$(call views_session,$(1),scripts/wrapper_timing.tcl,wrapper_block_$$*,WRAPPER_VIEW=block \
-		VIEWS_CORNER=$$(word 1,$$(subst _, ,$$*)) WRAPPER_MODE=$$(word 2,$$(subst _, ,$$*)) \
-		WRAPPER_OUT=$$(@D) WRAPPER_SDC_DIR=constraints WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) \
-		WRAPPER_LEF=$(VIEWS_DIR)/$(1)/$(TOP).lef WRAPPER_LIB=$(VIEWS_DIR)/$(1)/$(TOP)_$$(word 1,$$(subst _, ,$$*)).lib)
-	@grep '^wrapper-timing' $(VIEWS_DIR)/$(1)/logs/wrapper_block_$$*.log
+	$$(call wrapper_session,$(1),block,$$*,WRAPPER_LEF=$(VIEWS_DIR)/$(1)/$(TOP).lef \
+		WRAPPER_LIB=$(VIEWS_DIR)/$(1)/$(TOP)_$$(call case_corner,$$*).lib)
 
-.SECONDARY: $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/$(1)/wrapper/flat_$(case).txt)
+.SECONDARY: $(foreach view,flat raw block,$(foreach case,$(WRAPPER_CASES),$(VIEWS_DIR)/$(1)/wrapper/$(view)_$(case).txt)) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/raw/$(TOP)_$(corner).lib)
 
-$(VIEWS_DIR)/$(1)/wrapper/summary.txt: $(foreach case,$(VIEWS_CASES),$(VIEWS_DIR)/$(1)/wrapper/compare_$(case).txt)
-	{ printf '%-3s %-6s %-7s %-6s %9s %9s %9s\n' corner mode path check flat wrapper change; cat $$^; } > $$@
+$(VIEWS_DIR)/$(1)/wrapper/summary.txt: scripts/wrapper_compare.py scripts/liberty_margin.py \
+		$(foreach view,flat raw block,$(foreach case,$(WRAPPER_CASES),$(VIEWS_DIR)/$(1)/wrapper/$(view)_$(case).txt))
+	python3 scripts/wrapper_compare.py --wrapper $$(@D) --cases $(WRAPPER_CASES) --view block --before raw \
+		--label $(1) --out $$@ > $(VIEWS_DIR)/$(1)/logs/wrapper_compare.log 2>&1 \
+		|| { cat $(VIEWS_DIR)/$(1)/logs/wrapper_compare.log; exit 1; }
+	@grep '^wrapper-compare' $(VIEWS_DIR)/$(1)/logs/wrapper_compare.log
 
 # Hand-off of the revision
-handoff-$(1): views-$(1)
+handoff-$(1): views-$(1) wrapper-timing-$(1)
 	@echo "== handoff-$(1)"
 	@test -s $(VIEWS_SIGNOFF_$(1)) || { echo "handoff-$(1): $(VIEWS_SIGNOFF_$(1)) is missing"; exit 1; }
 	@test -s $(VIEWS_REPORT_$(1)) || { echo "handoff-$(1): $(VIEWS_REPORT_$(1)) is missing"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)/$(1)/views $(HANDOFF_DIR)/$(1)/signoff
-	$$(call copy_changed,$(addprefix $(VIEWS_FLOW_$(1))/,6_final.odb 6_final.def),$(HANDOFF_DIR)/$(1))
+	$$(call copy_changed,$(addprefix $(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).,odb def),$(HANDOFF_DIR)/$(1))
 	$$(call copy_changed,$(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES)),$(HANDOFF_DIR)/$(1)/views)
 	$$(call copy_changed,$(VIEWS_SIGNOFF_$(1)) \
 		$$$$(python3 -c '$$(toml_includes)' $(VIEWS_SIGNOFF_$(1))),$(HANDOFF_DIR)/$(1)/signoff)
@@ -132,6 +177,10 @@ handoff-$(1): views-$(1)
 endef
 
 $(foreach revision,base final,$(eval $(call views_rules,$(revision))))
+
+# Stamp of the margin step
+$(VIEWS_DIR)/margin.sha: FORCE
+	$(call stamp_inputs,$(VIEWS_LIBERTY_MARGIN),scripts/liberty_margin.py)
 
 # Copy files into a folder, each only when its content changed
 copy_changed = for file in $(1); do \
@@ -158,7 +207,7 @@ toml_includes = import sys, tomllib; \
 check-views: $(addprefix views-,$(VIEWS_REVISIONS))
 	@echo "== pins of the views of $(VIEWS_REVISIONS)"
 	python3 scripts/check_views.py --design $(TOP) \
-		$(foreach revision,$(VIEWS_REVISIONS),--revision $(revision) $(VIEWS_DIR)/$(revision) $(VIEWS_FLOW_$(revision))/6_final.def)
+		$(foreach revision,$(VIEWS_REVISIONS),--revision $(revision) $(VIEWS_DIR)/$(revision) $(VIEWS_FLOW_$(revision))/$(VIEWS_STAGE).def)
 
 # Move one pin of the base abstract to another layer and expect the check to fail
 check-views-fault: views-base
@@ -169,36 +218,55 @@ check-views-fault: views-base
 	sed '/^  PIN coef_cfg$$/,/^  END coef_cfg$$/s/LAYER M4 ;/LAYER M5 ;/' $(VIEWS_DIR)/base/$(TOP).lef > $(VIEWS_DIR)/fault/$(TOP).lef
 	! cmp -s $(VIEWS_DIR)/base/$(TOP).lef $(VIEWS_DIR)/fault/$(TOP).lef
 	! python3 scripts/check_views.py --design $(TOP) \
-		--revision base $(VIEWS_DIR)/fault $(VIEWS_FLOW_base)/6_final.def | tee $(VIEWS_DIR)/fault/check.log
+		--revision base $(VIEWS_DIR)/fault $(VIEWS_FLOW_base)/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault/check.log
 	grep -q 'coef_cfg' $(VIEWS_DIR)/fault/check.log
 	@echo "check-views-fault: the moved pin was found"
 
+# Expect both faults of the wrapper timing to be found
+wrapper-timing-fault: wrapper-timing-fault-margin wrapper-timing-fault-budget
+	@echo "wrapper-timing-fault: the raw models' optimism and the missed budget were found"
+
+# Compare the raw models with the flat layout and expect their optimism to be found
+wrapper-timing-fault-margin: $(foreach revision,$(VIEWS_REVISIONS),$(foreach view,flat raw, \
+		$(foreach case,$(WRAPPER_CASES),$(VIEWS_DIR)/$(revision)/wrapper/$(view)_$(case).txt)))
+	@echo "== wrapper compare of the raw models of $(VIEWS_REVISIONS)"
+	@mkdir -p $(VIEWS_DIR)/fault
+	@for revision in $(VIEWS_REVISIONS); do \
+	    log=$(VIEWS_DIR)/fault/raw_$$revision.log; \
+	    ! python3 scripts/wrapper_compare.py --wrapper $(VIEWS_DIR)/$$revision/wrapper --cases $(WRAPPER_CASES) \
+	        --view raw --label $$revision > $$log 2>&1 || { cat $$log; echo "$$revision: the raw models passed"; exit 1; }; \
+	    grep -q 'optimistic$$' $$log || { cat $$log; echo "$$revision: no optimistic port check named"; exit 1; }; \
+	    grep '^wrapper-compare' $$log | tail -4; \
+	done
+	@echo "wrapper-timing-fault-margin: the raw models read more slack than the flat layout"
+
 # Raise the cost bus budget past the period and expect the wrapper to fail
-wrapper-timing-fault: $(VIEWS_DIR)/base/wrapper/flat_SS_func.txt
+wrapper-timing-fault-budget: $(addprefix $(VIEWS_DIR)/base/,$(TOP).lef $(TOP)_SS.lib)
 	@echo "== wrapper timing with a cost bus budget of 1000 ps"
 	rm -rf $(VIEWS_DIR)/fault/wrapper
 	mkdir -p $(VIEWS_DIR)/fault/wrapper/sdc
 	cp $(SDC_FILES) $(VIEWS_DIR)/fault/wrapper/sdc/
 	sed -i 's/set cost_budget 610/set cost_budget 1000/' $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
 	! cmp -s constraints/$(TOP).sdc $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
-	cp $< $(VIEWS_DIR)/fault/wrapper/
 	! ( $(call views_session,base,scripts/wrapper_timing.tcl,wrapper_fault,WRAPPER_VIEW=block \
 		VIEWS_CORNER=SS WRAPPER_MODE=func WRAPPER_OUT=$(VIEWS_DIR)/fault/wrapper \
+		WRAPPER_RESULT=$(VIEWS_DIR)/fault/wrapper/block_SS_func.txt \
 		WRAPPER_SDC_DIR=$(VIEWS_DIR)/fault/wrapper/sdc WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) \
 		WRAPPER_LEF=$(VIEWS_DIR)/base/$(TOP).lef WRAPPER_LIB=$(VIEWS_DIR)/base/$(TOP)_SS.lib) > /dev/null )
 	grep '^wrapper-timing' $(VIEWS_DIR)/base/logs/wrapper_fault.log
 	grep -q 'FAIL' $(VIEWS_DIR)/base/logs/wrapper_fault.log
-	@echo "wrapper-timing-fault: the missed budget was found"
+	test ! -e $(VIEWS_DIR)/fault/wrapper/block_SS_func.txt
+	@echo "wrapper-timing-fault-budget: the missed budget was found"
 
 # Gather the hand-off
 handoff: $(addprefix handoff-,$(VIEWS_REVISIONS))
 	@echo "== handoff manifest"
 	$(call copy_changed,$(FLOOR_PIN_ORDER),$(HANDOFF_DIR))
-	@outline=$$(for revision in $(VIEWS_REVISIONS); do awk '$(die_outline)' $(HANDOFF_DIR)/$$revision/6_final.def; done | sort -u); \
+	@outline=$$(for revision in $(VIEWS_REVISIONS); do awk '$(die_outline)' $(HANDOFF_DIR)/$$revision/$(VIEWS_STAGE).def; done | sort -u); \
 	[ $$(echo "$$outline" | wc -l) -eq 1 ] || { echo "handoff: the outlines of $(VIEWS_REVISIONS) differ"; exit 1; }; \
 	runs=""; \
 	for revision in $(VIEWS_REVISIONS); do \
-	    verdict=$$(python3 -c '$(report_verdict)' $(HANDOFF_DIR)/$$revision/report.json $(HANDOFF_DIR)/$$revision/6_final.def) \
+	    verdict=$$(python3 -c '$(report_verdict)' $(HANDOFF_DIR)/$$revision/report.json $(HANDOFF_DIR)/$$revision/$(VIEWS_STAGE).def) \
 	        || exit 1; \
 	    runs="$$runs$$(printf '%-9s %s' $$revision "$$verdict")\n"; \
 	done; \

@@ -18,6 +18,10 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the model
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: wrote $views/${design}_$corner.lib"
+# Write the raw model
+# The delivered model is this one with its port arcs moved to the
+# pessimistic side of the flat layout's timing in the wrapper.
+set model $::env(VIEWS_RAW_LIB)
+file mkdir [file dirname $model]
+write_timing_model -library_name ${design}_$corner $model
+puts "views: wrote $model"

@@ -4,6 +4,7 @@ set design $::env(FLOW_DESIGN)
 set view   $::env(WRAPPER_VIEW)
 set mode   $::env(WRAPPER_MODE)
 set out    $::env(WRAPPER_OUT)
+set result $::env(WRAPPER_RESULT)
 set_thread_count $::env(FLOW_THREADS)
 
 source $::env(FLOW_DIR)/views_libs.tcl
@@ -102,7 +103,7 @@ if {$view eq "flat"} {
     }
 }
 
-# Find the worst port paths
+# Find the worst path of each port and check
 proc worst_path {delay args} {
     set worst {}
     foreach end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
@@ -112,56 +113,54 @@ proc worst_path {delay args} {
                            [get_full_name [get_property $end endpoint]]]
         }
     }
-    if {$worst eq ""} {
-        error "no $delay path among the port paths"
-    }
     return $worst
 }
 
-set results {}
-foreach {path check delay selection} [list \
-        input  setup max [list -from [all_inputs -no_clocks]] \
-        input  hold  min [list -from [all_inputs -no_clocks]] \
-        output setup max [list -to [all_outputs]] \
-        output hold  min [list -to [all_outputs]]] {
-    lassign [worst_path $delay {*}$selection] slack start end
-    lappend results [list $path $check $slack $start $end]
-    puts [format "wrapper-timing: %s %-6s %-5s %9.2f ps  %s -> %s" $tag $path $check $slack $start $end]
+set rows {}
+set worst [dict create]
+foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    foreach port $ports {
+        set name [get_full_name $port]
+        set selection [expr {$direction eq "input" ? [list -from $port] : [list -to $port]}]
+        foreach {check delay} {setup max hold min} {
+            set path [worst_path $delay {*}$selection]
+            if {$path eq ""} {
+                lappend rows [join [list $name $direction $check none - -] "\t"]
+                continue
+            }
+            lappend rows [join [list $name $direction $check {*}$path] "\t"]
+            set key "$direction $check"
+            if {![dict exists $worst $key] || [lindex $path 0] < [lindex [dict get $worst $key] 0]} {
+                dict set worst $key $path
+            }
+        }
+    }
+}
+if {[dict size $worst] == 0} {
+    error "no port path in $tag"
 }
 
-# Keep the slacks
-set file [open $out/${view}_${corner}_$mode.txt w]
-foreach result $results {
-    puts $file $result
-}
-close $file
-
-# Count the misses
+# Report the worst port of each check
 set failed 0
-foreach result $results {
-    if {[lindex $result 2] < 0} {
+dict for {key path} $worst {
+    lassign $path slack start end
+    puts [format "wrapper-timing: %s %-6s %-5s %9.2f ps  %s -> %s" $tag {*}$key $slack $start $end]
+}
+foreach row $rows {
+    set slack [lindex [split $row "\t"] 3]
+    if {$slack ne "none" && $slack < 0} {
         incr failed
     }
-}
-
-# Compare with the flat layout
-if {$view ne "flat"} {
-    set file [open $out/flat_${corner}_$mode.txt]
-    set flat [split [string trim [read $file]] "\n"]
-    close $file
-    set rows {}
-    foreach result $results reference $flat {
-        lassign $result path check slack
-        set flat_slack [lindex $reference 2]
-        lappend rows [format "%-3s %-6s %-7s %-6s %9.2f %9.2f %9.2f" $corner $mode $path $check \
-                          $flat_slack $slack [expr {$slack - $flat_slack}]]
-    }
-    set file [open $out/compare_${corner}_$mode.txt w]
-    puts $file [join $rows "\n"]
-    close $file
 }
 if {$failed > 0} {
     puts "wrapper-timing: $tag FAIL, $failed port checks with negative slack"
     exit 1
 }
-puts "wrapper-timing: $tag PASS"
+
+# Keep the port slacks
+# The file is written only on a pass, so that make runs a failed case again.
+set file [open $result.[pid] w]
+puts $file [join $rows "\n"]
+close $file
+file rename -force $result.[pid] $result
+puts "wrapper-timing: $tag PASS, [llength $rows] port checks in $result"
