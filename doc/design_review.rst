@@ -184,10 +184,12 @@ found it and what covers it now.
        the interface had ruled out. The bench saw it once in
        ``test=reset,seed=5``.
      - low
-     - None in the frozen RTL. The interface states the exception, and the
-       throughput of 32x32 TUs is not affected.
-     - Every run checks the level-bus rule with exactly this exception and
-       prints the count of such pauses.
+     - The RTL holds a TU's first beat while its last word is in the first
+       tag stage (``eco/level_pause_fix.patch``). The 1.0 layouts still
+       have the pause until the metal-only ECO is applied.
+     - Every run fails on any idle cycle inside a TU with ``lvl_ready``
+       high; ``test=short_phases,seed=11`` fails on the 1.0 RTL with five
+       pauses in each lane and passes on the fix.
    * - LF-4
      - The runs table gave cell area as a cell count, and the integration
        notes gave the M9 straps a 21.6 um pitch against the 8.1 um of the
