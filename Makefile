@@ -50,12 +50,12 @@ include flow/flow.mk
 FLOW_RESULTS ?= build/flow
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_place.v
-FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
-FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+FINAL_DEF ?= $(FLOW_RESULTS)/$(LAYOUT_STAGE).def
+FINAL_GDS ?= $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds
 
 # Views that the flow writes beside its databases
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_RESULTS)/3_place.odb ;
-$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb ;
+$(FINAL_DEF): $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb ;
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is

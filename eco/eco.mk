@@ -145,23 +145,23 @@ base-report: eco/trial_report.tcl
 # The frame of the final layout is queried as the base's was, and both are
 # compared with each other, with the pin order file and grid by grid.
 .PHONY: final-compare final-compare-fault
-FINAL_LAYOUT_FRAME := $(FINAL_FLOW_DIR)/final_frame.tcl
+FINAL_LAYOUT_FRAME := $(FINAL_FLOW_DIR)/final_frame_$(LAYOUT_STAGE).tcl
 
-$(FINAL_LAYOUT_FRAME): $(FINAL_FLOW_DIR)/6_final.odb eco/layout_frame.tcl
+$(FINAL_LAYOUT_FRAME): $(FINAL_FLOW_DIR)/$(LAYOUT_STAGE).odb eco/layout_frame.tcl
 	@echo "== frame of the final layout"
 	FRAME_DB=$< FRAME_FILE=$@ $(PNR) $(PNR_FLAGS) eco/layout_frame.tcl
 
 final-compare: $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME)
 	@echo "== compare of the base and final layouts"
 	tclsh scripts/compare_frames.tcl $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME) $(FLOOR_PIN_ORDER) \
-		$(FINAL_BASE_LAYOUT)/6_final.def $(FINAL_FLOW_DIR)/6_final.def | tee $(FINAL_DIR)/compare.log
+		$(FINAL_BASE_LAYOUT)/$(LAYOUT_STAGE).def $(FINAL_FLOW_DIR)/$(LAYOUT_STAGE).def | tee $(FINAL_DIR)/compare.log
 
 # Move one macro by one database unit in a copy and expect the compare to fail
 final-compare-fault: $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME)
 	@echo "== compare with one macro moved"
 	sed '0,/fakeram_256x128 \([0-9]*\)/s//fakeram_256x128 1\1/' $(FINAL_LAYOUT_FRAME) > $(FINAL_DIR)/moved_frame.tcl
 	! tclsh scripts/compare_frames.tcl $(FINAL_FRAME) $(FINAL_DIR)/moved_frame.tcl $(FLOOR_PIN_ORDER) \
-		$(FINAL_BASE_LAYOUT)/6_final.def $(FINAL_FLOW_DIR)/6_final.def | tee $(FINAL_DIR)/compare_fault.log
+		$(FINAL_BASE_LAYOUT)/$(LAYOUT_STAGE).def $(FINAL_FLOW_DIR)/$(LAYOUT_STAGE).def | tee $(FINAL_DIR)/compare_fault.log
 	grep -q '^FAIL  macro places' $(FINAL_DIR)/compare_fault.log
 	@echo "final-compare-fault: the moved macro was found"
 

@@ -75,8 +75,9 @@ export SPARE_MIX SPARE_PITCH_Y SPARE_MAX_DISTANCE SPARE_MAX_DISTANCE_CELL
 SPARE_SETTINGS = SPARE_MIX=$(SPARE_MIX) SPARE_PITCH_Y=$(SPARE_PITCH_Y) \
 	SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SPARE_MAX_DISTANCE_CELL=$(SPARE_MAX_DISTANCE_CELL)
 
-# Last stage of the layout, which the GDS, the picture and sign-off read
-LAYOUT_STAGE ?= 6_final
+# Last stage of the layout, which the GDS, the picture, the views, the own
+# checks and sign-off read
+export LAYOUT_STAGE ?= 7_spares
 
 # Floorplan script, and what it reads beyond the netlist
 # A later revision in a frozen frame gives its own script and the frame.
@@ -88,7 +89,7 @@ FLOW_STAGE = mkdir -p $(FLOW_LOGS) && FLOW_FROM=$(1) $(PNR) $(PNR_FLAGS) \
 
 FLOW_SETUP = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
 
-.PHONY: floorplan pdn place cts route final spares gds layout-image flow flow-check eco
+.PHONY: floorplan pdn place cts route final spares gds layout layout-image flow flow-check eco
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 pdn: $(FLOW_RESULTS)/2_pdn.odb
@@ -97,6 +98,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 spares: $(FLOW_RESULTS)/7_spares.odb
+layout: $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds
 layout-image: $(FLOW_RESULTS)/images/layout.png
 flow: gds layout-image

@@ -19,7 +19,7 @@ VIEWS_LIBERTY_MARGIN ?= 2
 
 # Routed layout, sign-off configuration and last whole sign-off run of each revision
 # Every view is written from the stage VIEWS_STAGE of the layout.
-VIEWS_STAGE ?= 6_final
+VIEWS_STAGE ?= $(LAYOUT_STAGE)
 VIEWS_FLOW_base ?= build/flow
 VIEWS_FLOW_final ?= build/final/flow
 VIEWS_SIGNOFF_base ?= signoff/$(TOP).toml

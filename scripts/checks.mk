@@ -6,12 +6,12 @@ CHECK_JOBS ?= 4
 CLOCK_TOOL ?= openroad
 CLOCK_FAULT_LIMIT ?= 20
 
-FINAL_NETLIST_VIEW := $(FLOW_RESULTS)/6_final.v
-FINAL_DEF_VIEW := $(FLOW_RESULTS)/6_final.def
-FINAL_SPEF_VIEW := $(FLOW_RESULTS)/6_final.spef
+FINAL_NETLIST_VIEW := $(FLOW_RESULTS)/$(LAYOUT_STAGE).v
+FINAL_DEF_VIEW := $(FLOW_RESULTS)/$(LAYOUT_STAGE).def
+FINAL_SPEF_VIEW := $(FLOW_RESULTS)/$(LAYOUT_STAGE).spef
 
 # Views that the final stage writes beside its database
-$(FINAL_NETLIST_VIEW) $(FINAL_SPEF_VIEW): $(FLOW_RESULTS)/6_final.odb ;
+$(FINAL_NETLIST_VIEW) $(FINAL_SPEF_VIEW): $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb ;
 
 .PHONY: scan-shift scan-shift-fault clock-report clock-report-fault
 
@@ -23,21 +23,21 @@ scan-shift: $(FINAL_NETLIST_VIEW)
 scan-shift-fault: $(FINAL_NETLIST_VIEW)
 	@echo "== scan shift simulation with one chain cut"
 	mkdir -p $(CHECKS_DIR)/scan_fault
-	sed -f tests/cases/scan_chain_cut.sed $< > $(CHECKS_DIR)/scan_fault/6_final.v
-	! python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_fault/6_final.v \
+	sed -f tests/cases/scan_chain_cut.sed $< > $(CHECKS_DIR)/scan_fault/netlist.v
+	! python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_fault/netlist.v \
 		--work $(CHECKS_DIR)/scan_fault --jobs $(CHECK_JOBS) | tee $(CHECKS_DIR)/scan_fault/check.log
 	grep -q 'broken' $(CHECKS_DIR)/scan_fault/check.log
 	@echo "scan-shift-fault: the cut chain was found"
 
 clock-report: $(FINAL_DEF_VIEW) $(FINAL_SPEF_VIEW)
 	@echo "== clock tree report"
-	FLOW_RESULTS=$(FLOW_RESULTS) CLOCK_TOOL=$(CLOCK_TOOL) CLOCK_WORK=$(CHECKS_DIR)/clock \
+	CLOCK_DEF=$(FINAL_DEF_VIEW) CLOCK_SPEF=$(FINAL_SPEF_VIEW) FLOW_RESULTS=$(FLOW_RESULTS) CLOCK_TOOL=$(CLOCK_TOOL) CLOCK_WORK=$(CHECKS_DIR)/clock \
 		scripts/clock_report.sh
 
 # Force a slew limit that the tree cannot meet and expect the report to fail
 clock-report-fault: $(FINAL_DEF_VIEW) $(FINAL_SPEF_VIEW)
 	@echo "== clock tree report with a $(CLOCK_FAULT_LIMIT) ps limit"
-	! FLOW_RESULTS=$(FLOW_RESULTS) CLOCK_TOOL=$(CLOCK_TOOL) CLOCK_WORK=$(CHECKS_DIR)/clock_fault \
+	! CLOCK_DEF=$(FINAL_DEF_VIEW) CLOCK_SPEF=$(FINAL_SPEF_VIEW) FLOW_RESULTS=$(FLOW_RESULTS) CLOCK_TOOL=$(CLOCK_TOOL) CLOCK_WORK=$(CHECKS_DIR)/clock_fault \
 		CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_SLEW_LIMIT=$(CLOCK_FAULT_LIMIT) scripts/clock_report.sh
 	grep -q 'over the limit' $(CHECKS_DIR)/clock_fault/SS_func.log
 	@echo "clock-report-fault: the limit was enforced"

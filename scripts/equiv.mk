@@ -1,7 +1,7 @@
 # Equivalence of the routed netlist
 
 EQUIV_DIR ?= build/equiv
-ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ROUTED_NETLIST ?= $(FLOW_RESULTS)/$(LAYOUT_STAGE).v
 ROUTED_GOLDEN ?= $(SYNTH_NETLIST)
 ROUTED_FAULT_RULE ?= tests/cases/routed_gate_swap.sed
 ROUTED_FAULT_DIR = $(EQUIV_DIR)/routed_fault

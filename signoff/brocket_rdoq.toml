@@ -8,8 +8,8 @@ layout = "build/flow"
 
 [files]
 synth = "build/synth/brocket_rdoq.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/7_spares.def"
+gds = "$layout/7_spares.gds"
 
 # Modes
 [[mode]]
@@ -83,7 +83,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh"
-command = "python3 scripts/check_vt_share.py build/flow/6_final.def"
+build = "bash tests/cases/slvt_everywhere.sh build/flow/7_spares.def"
+command = "python3 scripts/check_vt_share.py build/flow/7_spares.def"
 says = "FAIL"
-needs = ["build/flow/6_final.def"]
+needs = ["build/flow/7_spares.def"]

@@ -9,8 +9,8 @@ layout = "build/final/flow"
 
 [files]
 synth = "build/final/synth/brocket_rdoq.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+def = "$layout/7_spares.def"
+gds = "$layout/7_spares.gds"
 
 # Frozen frame of the base
 [frozen]
@@ -97,7 +97,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh build/final/flow/6_final.def"
-command = "python3 scripts/check_vt_share.py build/final/flow/6_final.def"
+build = "bash tests/cases/slvt_everywhere.sh build/final/flow/7_spares.def"
+command = "python3 scripts/check_vt_share.py build/final/flow/7_spares.def"
 says = "FAIL"
-needs = ["build/final/flow/6_final.def"]
+needs = ["build/final/flow/7_spares.def"]
