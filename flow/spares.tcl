@@ -153,7 +153,7 @@ for {set gy 0} {$gy < $group_rows} {incr gy} {
     set cy [expr {[$core yMin] + $gy * $step_y + $step_y / 2}]
     foreach cx $columns {
         set prefix "spare_g${group}"
-        set net [odb::dbNet_create $block "${prefix}_tie"]
+        set net [odb::dbNet_create $block "${prefix}_tie_lo"]
         set members {}
         set tie [odb::dbInst_create $block [$db findMaster $tie_master] "${prefix}_tie"]
         place_near $tie $cx $cy

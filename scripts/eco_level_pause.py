@@ -391,7 +391,7 @@ def main():
         print(f"  spare group {group}, {math.hypot(x - dx, y - dy) / 1000:.1f} um from {driver}")
 
         lines.append(f"# Lane {lane}, spare group {group}")
-        lines.append(f"eco_lane {lane} spare_g{group}_tie {{")
+        lines.append(f"eco_lane {lane} spare_g{group}_tie_lo {{")
         lines.append(f"    nor_valid_out {have['NOR2x1'][0]}")
         lines.append(f"    nor_last_head {have['NOR2x1'][1]}")
         lines.append(f"    nor_count {have['NOR2x1'][2]}")
