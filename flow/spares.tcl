@@ -7,8 +7,11 @@ set tech  [$db getTech]
 
 # Group contents
 # Each group holds the cells that a late change of this design is likely
-# to need, named in the specification. Every input of a group is tied low
-# through the group's own tie cell, and every output is left open.
+# to need, named in the specification. Every data input of a group is tied
+# low through the group's own tie cell, and every output is left open. The
+# spare flops take their clock from the nearest leaf net of the clock tree,
+# so that they are timed like every other register and a change can use
+# them without new clock wiring.
 set spare_mix {}
 foreach {master count} $::env(SPARE_MIX) {
     lappend spare_mix ${master}_ASAP7_75t_L $count
@@ -245,6 +248,65 @@ if {$worst_um > $::env(SPARE_MAX_DISTANCE_CELL)} {
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
     -clock $::env(FLOW_MIN_CLOCK_LAYER)-$::env(FLOW_MAX_LAYER)
 global_route -start_incremental
+
+# Clock the spare flops
+# A leaf is a net of the clock tree that clocks design flops, gated or not.
+# Each spare flop joins the leaf whose driver is nearest; a change that uses
+# it may move its clock pin to another leaf by metal. Those leaves are
+# routed again.
+set leaves {}
+set seen {}
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+if {[llength $leaves] == 0} {
+    error "no leaf of the clock tree found"
+}
+set clocked {}
+foreach inst $spare_insts {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf net lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq {} || $d < [lindex $best 0]} {
+            set best [list $d $net]
+        }
+    }
+    set net [lindex $best 1]
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] connect $net
+    $inst setDoNotTouch 1
+    dict set clocked [$net getName] $net
+}
+dict for {name net} $clocked {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "spares: [llength $leaves] clock leaves, [dict size $clocked] of them clock spare flops"
+set list [open $reports/7_spares_clock_nets.txt w]
+puts $list [join [lsort [dict keys $clocked]] \n]
+close $list
+
 global_route -end_incremental
 detailed_route -output_drc $reports/7_spares_drc.rpt -verbose 1
 
