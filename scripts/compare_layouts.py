@@ -83,6 +83,7 @@ def compare_cells(old, new, fill_may_change, added_patterns):
     failures = 0
     kept = 0
     fill_removed = 0
+    refilled = 0
     for name, (master, x, y, orient) in old.items():
         if name not in new:
             if fill_may_change and FILL.match(master):
@@ -93,13 +94,18 @@ def compare_cells(old, new, fill_may_change, added_patterns):
                 print(f"FAIL  removed {name} ({master})")
             continue
         if new[name] != (master, x, y, orient):
+            # The refill may reuse a fill cell's name for another fill cell
+            if fill_may_change and FILL.match(master) and FILL.match(new[name][0]):
+                fill_removed += 1
+                refilled += 1
+                continue
             failures += 1
             if failures <= 20:
                 print(f"FAIL  changed {name}: {master} {x} {y} {orient} -> {' '.join(map(str, new[name]))}")
             continue
         kept += 1
     added = {}
-    fill_added = 0
+    fill_added = refilled
     for name, (master, x, y, orient) in new.items():
         if name in old:
             continue
