@@ -189,12 +189,15 @@ signoff-design:
 # The project's own checks run after the command, and every one runs even
 # when an earlier one fails. Both revisions are built to GDS first, and
 # each is judged by its own configuration and checked on its own layout.
-OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report
+OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report layout-compare \
+	equiv-routed equiv-routed-rtl equiv-routed-unfixed
 SIGNOFF_FINAL_CONFIG := signoff/$(TOP)_final.toml
 SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
+	$(MAKE) --no-print-directory synth-fixed
 	$(MAKE) --no-print-directory final-layout
+	$(MAKE) --no-print-directory final-synth-fixed
 	@echo "== sign-off of both revisions"
 	@failed=""; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \

@@ -91,7 +91,8 @@ FINAL_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FINAL_SYNTH_DIR) RTL_FILES
 export FINAL_FRAME
 
 # Own checks of the final layout, in folders of their own
-FINAL_CHECK_MAKE = $(FINAL_MAKE) CHECKS_DIR=$(FINAL_DIR)/checks XPROP_DIR=$(FINAL_DIR)/xprop
+FINAL_CHECK_MAKE = $(FINAL_MAKE) CHECKS_DIR=$(FINAL_DIR)/checks XPROP_DIR=$(FINAL_DIR)/xprop \
+	EQUIV_DIR=$(FINAL_DIR)/equiv SYNTH_FIXED_DIR=$(FINAL_SYNTH_FIXED_DIR)
 
 .PHONY: final-frame final-layout
 

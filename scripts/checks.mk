@@ -41,3 +41,28 @@ clock-report-fault: $(FINAL_DEF_VIEW) $(FINAL_SPEF_VIEW)
 		CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_SLEW_LIMIT=$(CLOCK_FAULT_LIMIT) scripts/clock_report.sh
 	grep -q 'over the limit' $(CHECKS_DIR)/clock_fault/SS_func.log
 	@echo "clock-report-fault: the limit was enforced"
+
+# Compare each layout stage with the one it starts from
+# The spare-cell stage may only add spare cells and their tie cells and put
+# the fill back; the metal-only change must keep every cell, fill included,
+# and reroute only a short list of nets.
+COMPARE_MAX_NETS ?= 100
+.PHONY: layout-compare layout-compare-fault
+layout-compare: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def
+	@echo "== compare of the layout stages"
+	mkdir -p $(CHECKS_DIR)/compare
+	python3 scripts/compare_layouts.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/7_spares.def \
+		--cells --fill-may-change --added 'spare_g*' | tee $(CHECKS_DIR)/compare/spares.log
+	python3 scripts/compare_layouts.py $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def \
+		--base-layers --nets-out $(CHECKS_DIR)/compare/eco_nets.txt --max-nets $(COMPARE_MAX_NETS) \
+		| tee $(CHECKS_DIR)/compare/eco.log
+
+# Move one spare cell of the ECO'd layout in a copy and expect the
+# base-layer compare to fail
+layout-compare-fault: $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def
+	@echo "== base-layer compare with one cell moved"
+	mkdir -p $(CHECKS_DIR)/compare_fault
+	sed -f tests/cases/eco_cell_moved.sed $(FLOW_RESULTS)/8_eco.def > $(CHECKS_DIR)/compare_fault/8_eco.def
+	! python3 scripts/compare_layouts.py $(FLOW_RESULTS)/7_spares.def $(CHECKS_DIR)/compare_fault/8_eco.def \
+		--base-layers | tee $(CHECKS_DIR)/compare_fault/check.log
+	@echo "layout-compare-fault: the moved cell was found"
