@@ -83,7 +83,7 @@ ECO_RECIPE ?= eco/level_pause_eco.tcl
 
 # Last stage of the layout, which the GDS, the picture, the views, the own
 # checks and sign-off read
-export LAYOUT_STAGE ?= 7_spares
+export LAYOUT_STAGE ?= 8_eco
 
 # Floorplan script, and what it reads beyond the netlist
 # A later revision in a frozen frame gives its own script and the frame.

@@ -7,9 +7,15 @@ design = "design.json"
 layout = "build/flow"
 
 [files]
-synth = "build/synth/brocket_rdoq.v"
-def = "$layout/7_spares.def"
-gds = "$layout/7_spares.gds"
+synth = "build/synth_fixed/brocket_rdoq.v"
+def = "$layout/8_eco.def"
+gds = "$layout/8_eco.gds"
+
+# Metal-only change of the level-bus pause on the spare-cell layout
+[frozen]
+start = "$layout/7_spares.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the level-bus pause is fixed by reconnecting spare cells of the routed spare-cell layout: no cell is added, moved, resized or removed, the fill stays, and only the nets whose pins change are routed again"
 
 # Modes
 [[mode]]
@@ -83,7 +89,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh build/flow/7_spares.def"
-command = "python3 scripts/check_vt_share.py build/flow/7_spares.def"
+build = "bash tests/cases/slvt_everywhere.sh build/flow/8_eco.def"
+command = "python3 scripts/check_vt_share.py build/flow/8_eco.def"
 says = "FAIL"
-needs = ["build/flow/7_spares.def"]
+needs = ["build/flow/8_eco.def"]

@@ -8,15 +8,17 @@ design = "designs/final.json"
 layout = "build/final/flow"
 
 [files]
-synth = "build/final/synth/brocket_rdoq.v"
-def = "$layout/7_spares.def"
-gds = "$layout/7_spares.gds"
+synth = "build/final/synth_fixed/brocket_rdoq.v"
+def = "$layout/8_eco.def"
+gds = "$layout/8_eco.gds"
 
-# Frozen frame of the base
+# Metal-only change of the level-bus pause on the spare-cell layout
+# The frame of the spare-cell layout is the base's, which the project's
+# compare of both layouts checks again on the ECO'd layouts.
 [frozen]
-start = "build/flow/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the final revision is built in the base's outline and pins, which the neighbouring blocks already abut, so its floorplan is taken from the base's routed layout"
+start = "$layout/7_spares.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the level-bus pause is fixed by reconnecting spare cells of the routed spare-cell layout: no cell is added, moved, resized or removed, the fill stays, and only the nets whose pins change are routed again"
 
 # Own targets of the final revision
 # The drop adds about 8% of logic to the base in the requirements, so the
@@ -97,7 +99,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh build/final/flow/7_spares.def"
-command = "python3 scripts/check_vt_share.py build/final/flow/7_spares.def"
+build = "bash tests/cases/slvt_everywhere.sh build/final/flow/8_eco.def"
+command = "python3 scripts/check_vt_share.py build/final/flow/8_eco.def"
 says = "FAIL"
-needs = ["build/final/flow/7_spares.def"]
+needs = ["build/final/flow/8_eco.def"]
