@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started,
-by reviewers who had no part in it. A second review of the plan added three
+A review of the plan against the requirements, made before design work
+started, found the faults below, and a second review of the plan added three
 cases (SR-1 to SR-3). Every finding below is fixed in
 :doc:`specification` and has a bench run or a layout run that covers it.
 Bench runs are named by their plusargs (``test=levels``); layout runs are

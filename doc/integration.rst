@@ -19,7 +19,7 @@ to the other without touching the chip floorplan.
    * - RTL
      - ``rtl/`` as frozen
      - ``rtl/`` with ``eco/third_candidate.patch``
-   * - routed layout
+   * - layout, stage ``8_eco``
      - ``build/flow``
      - ``build/final/flow``
    * - sign-off configuration
@@ -35,9 +35,9 @@ to the other without touching the chip floorplan.
 Views
 -----
 
-You build the hand-off views from each revision's routed database with
-make. Every view of a revision is written to ``build/views/base`` or
-``build/views/final``.
+You build the hand-off views with make from each revision's database of the
+last layout stage (``LAYOUT_STAGE``, ``8_eco`` in release 1.1). Every view
+of a revision is written to ``build/views/base`` or ``build/views/final``.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,8 @@ make. Every view of a revision is written to ``build/views/base`` or
      - the routed netlist, 220 ports
    * - timing models
      - ``brocket_rdoq_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one model per corner, holding the arcs of both modes
+     - one model per corner, holding the arcs of both modes, margined
+       against flat timing of the layout
    * - parasitics
      - ``brocket_rdoq_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the routed wires, one file per corner
@@ -93,7 +94,8 @@ the abstract are the grid's edge shapes on M1, M2, M5, M6, M8 and M9.
    * - ``make wrapper-timing``
      - times each corner's model in a one-instance wrapper in both modes,
        compares every port check with the flat layout, and fails on a
-       negative port slack
+       negative port slack or on a check that reads more slack than the
+       flat layout
    * - ``make final-compare``
      - compares both routed layouts: outline, rows, macros, taps, pin shapes,
        pin order and power grid must be identical
@@ -181,9 +183,10 @@ the bus and 1,024 cycles in its lane, so the bus fills a free buffer half in
 a quarter of the lane's time, and ``coef_ready`` falls while the next lane
 in turn has no free half. The level bus carries the same number of beats,
 0.75 a cycle on average, and the beats of one TU leave on consecutive cycles
-while ``lvl_ready`` is high (:doc:`interface` gives the one exception, at
-4x4). The cost bus carries one word per TU and the status words, about one
-word every 341 cycles on 32x32 TUs.
+while ``lvl_ready`` is high. The 1.0 layouts can leave one idle cycle before
+beat 2 of a 4x4 TU, which the metal-only change of release 1.1 removes
+(`Spare cells`_). The cost bus carries one word per TU and the status
+words, about one word every 341 cycles on 32x32 TUs.
 
 .. list-table::
    :header-rows: 1
@@ -323,12 +326,13 @@ undefined.
 Scan
 ----
 
-Every flop except the two reset synchronizer flops is a mux-D scan flop, in
-16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high shifts the
-chains, and it is also the test enable of every clock gate, so every flop is
-clocked in shift. Hold ``scan_en`` low in functional operation. Shift at
-100 MHz at most, with ``scan_in`` and ``scan_en`` arriving up to 4,000 ps
-after the clock and ``scan_out`` sampled up to 4,000 ps before the next edge.
+Every flop except the two reset synchronizer flops and the spare flops is a
+mux-D scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
+``scan_en`` high shifts the chains, and it is also the test enable of every
+clock gate, so every flop is clocked in shift. Hold ``scan_en`` low in
+functional operation. Shift at 100 MHz at most, with ``scan_in`` and
+``scan_en`` arriving up to 4,000 ps after the clock and ``scan_out`` sampled
+up to 4,000 ps before the next edge.
 
 The scan flop has only an inverting output, so a chain inverts at every
 flop. A chain of odd length hands ``scan_out`` the complement of the bit that
@@ -415,6 +419,145 @@ the pin shapes and layers, the pin order and the power grid, and ``make
 final-compare`` found every one of them identical on the two routed layouts
 (1,814 rows, 9 macros, 5,245 taps, 220 pins).
 
+Spare cells
+-----------
+
+Both layouts carry 49 groups of spare cells, added after the routed stage
+``6_final`` by the stage ``7_spares``, so that a later logic change can be
+made in metal alone. The stage ``8_eco`` makes such a change and is the
+layout that sign-off judges and the views are written from. In release 1.1
+it holds the fix of the level-bus pause (design review LF-3). The plan and
+the reason for the mix are in :doc:`specification`.
+
+Each group holds 17 spares, all LVT: three ``NAND2x1``, three ``NOR2x1``,
+three ``INVx1``, one each of ``AND2x2``, ``AO21x1``, ``OA21x2`` and
+``AO22x1``, two ``BUFx2`` and two ``SDFHx1``. The kit has no MUX2 cell, so a
+2:1 mux is an ``AO22x1`` with one inverter of the group on the select. The
+block holds 833 spares, 1.46% of the base's synthesized cells. The groups
+stand on a grid of 7 columns and 7 rows, numbered row by row from the
+south-west corner. Group ``N`` stands in column ``N mod 7`` and row
+``floor(N / 7)``, so group 22 is at (25.51, 106.92) um.
+
+.. list-table:: Grid points of the spare groups, in um
+   :header-rows: 1
+   :widths: 14 22 22 14 28
+
+   * - column
+     - x
+     - in
+     - row
+     - y
+   * - 0
+     - 7.00
+     - west strip
+     - 0
+     - 15.27
+   * - 1
+     - 25.51
+     - lane 0
+     - 1
+     - 45.82
+   * - 2
+     - 48.54
+     - lane 0
+     - 2
+     - 76.37
+   * - 3
+     - 71.60
+     - lane 1
+     - 3
+     - 106.92
+   * - 4
+     - 94.72
+     - lane 1
+     - 4
+     - 137.47
+   * - 5
+     - 117.83
+     - lane 2
+     - 5
+     - 168.01
+   * - 6
+     - 140.94
+     - lane 2
+     - 6
+     - 198.56
+
+The cells of a group fill the free sites nearest its grid point, so beside
+the macros a group's centre lies up to 10.4 um away from it. The centre of
+every group is given in ``build/flow/reports/7_spares_groups.txt``, and in
+``build/final/flow/reports/`` for the final revision. No design cell lies
+farther than 20.7 um from a group centre (19.6 um in the final), against a
+limit of 30 um.
+
+The cells of group ``N`` are named ``spare_gN_<master>_<i>``, for example
+``spare_g22_NOR2x1_0``. Every data input of a group is tied low through the
+group's own ``TIELOx1``, ``spare_gN_tie``, on the net ``spare_gN_tie_lo``,
+and every output is open. The ``CLK`` pin of a spare flop is on the leaf net
+of the clock tree whose driver is nearest, and the leaves that clock spare
+flops are listed in ``reports/7_spares_clock_nets.txt`` of the same
+folders. Every spare, tie
+cell and tie net is dont_touch, and every spare is placed FIRM. The spare
+flops are in no scan chain.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+A change of spare cells takes two files. The finder reads the netlist and
+DEF of ``7_spares`` and writes the edits, which name the spare cells and the
+nets of each place of change (``scripts/eco_level_pause.py`` writes
+``build/flow/8_eco_edits.tcl``). It is called with ``--netlist``, ``--def``,
+``--lib-dir`` and ``--out``. The recipe defines the procedure that the edits
+call and makes the connections (``eco/level_pause_eco.tcl``). It uses the
+commands of ``flow/metal_eco.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - command
+     - action
+   * - ``eco_net name``
+     - finds the net of a netlist name, escaped or not
+   * - ``eco_new_net name``
+     - creates a net, and fails if the name exists
+   * - ``eco_disconnect iterm``
+     - disconnects a pin
+   * - ``eco_connect inst pin net``
+     - connects a pin, and fails if the pin is connected already
+   * - ``eco_move iterm net``
+     - moves a connected pin to another net
+   * - ``eco_input_loads net``, ``eco_driver net``
+     - the input pins and the driving instance of a net
+
+Take each spare you use off its group's tie net with ``eco_disconnect``
+before you connect it, and clear its dont_touch while you do so, as the
+level-pause recipe does. The stage runs the recipe and the edits on
+``7_spares``, routes again only the nets that these commands touched, and
+lists them in ``reports/8_eco_nets.txt``. It records the master, place,
+orientation and placement status of every instance, fill included, and
+fails if any of them has changed. ``make layout-compare`` then checks both
+stages against the ones they start from, and fails on more than 100 changed
+nets.
+
+Name your files in ``ECO_FINDER`` and ``ECO_RECIPE`` and run ``make gds``
+for the base and ``make final-layout`` for the final revision. The stage
+takes one finder and one recipe, and it starts again from ``7_spares``, so a
+later change must also make the level-pause change. That change takes 8
+spares in each lane, of group 22 in lane 0, 24 in lane 1 and 26 in lane 2 (7
+in lane 0 of the final, where the second inverter is not needed). The edits
+file lists them, and a later change must leave them alone. An equivalence
+proof against a netlist without spares shows the 98 spare flops as unpaired
+registers.
+
+Note that a spare flop that you use keeps the clock leaf it was given,
+unless your change moves its ``CLK`` pin to another leaf by metal. Most of
+these leaves lie behind a clock gate (64 of the 66 in the base and 63 of the
+64 in the final), so the flop is clocked only while that gate is open.
+Check the leaf's gate before you use the flop, and move its clock pin to a
+leaf of the same enable as the logic it joins. A used spare flop is also
+not scanned.
+
 Estimates and timing caveats
 ----------------------------
 
@@ -424,67 +567,91 @@ counts 3.0 mW per 256x128, 0.8 mW per 128x64 and 0.6 mW per 64x64 macro on
 top of what their Liberty gives. Every figure on a path through a macro, the
 power and the static drop are therefore estimates.
 
-The timing models were compared with the flat layout in a wrapper
-(``make wrapper-timing``, in the release run of ``runs/011_release.rst``).
-A timer that takes the model's clock tree path as balanced at each extreme
-(the longest for late paths and the shortest for early ones) reads 19 to
-69 ps more slack than the flat layout on every port check in func
+The timing models are compared with the flat layout in a one-instance
+wrapper. A timer that takes the model's clock tree path as balanced at each
+extreme (the longest for late paths and the shortest for early ones) reads
+19 to 69 ps more slack than the flat layout on every port check in func
 (``runs/008_views.rst``). The wrapper therefore clocks the outside at the
 mean of the model's clock tree paths, less 5% for setup and plus 5% for
 hold, through a latency on the block's clock pin. Time the models the same
 way at the chip.
 
-.. list-table:: Port slack of the model minus the flat layout, func, in ps
+Even timed this way, the model that the router writes reads more slack than
+the flat layout on many port checks. It is kept as the raw view in
+``build/views/<revision>/raw``, and the delivered models are margined.
+``make views`` times every port check of the raw model and of the flat
+layout in the wrapper, at every corner in func, in shift and with
+``scan_en`` free, and ``scripts/liberty_margin.py`` moves each arc that read
+optimistic until its check lies 2 ps on the pessimistic side
+(``VIEWS_LIBERTY_MARGIN``). The setup and hold arcs of inputs and the late
+and early clock-to-output arcs of outputs are moved, each by the largest gap
+over the modes, and the moved arcs are listed in
+``build/views/<revision>/wrapper/shifts_<corner>.txt``.
+
+.. list-table:: Port slack of the model minus the flat layout, closest port (ps)
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 24 19 19 19 19
 
    * - check
-     - base SS
-     - base TT
-     - base FF
-     - final SS
-     - final TT
-     - final FF
+     - raw, base SS
+     - raw, final SS
+     - delivered, base
+     - delivered, final
    * - input setup
      - +2.7
-     - +1.5
-     - +1.7
-     - +4.3
-     - +3.0
-     - +2.4
+     - +4.4
+     - -2.0
+     - -2.0
    * - input hold
      - +26.7
-     - +16.6
-     - +11.4
-     - +25.9
-     - +15.9
-     - +10.0
+     - +26.3
+     - -2.0
+     - -2.0
    * - output setup
-     - +15.5
-     - +8.7
-     - +5.7
-     - +15.2
-     - +8.3
-     - +4.5
+     - +15.8
+     - +15.3
+     - -2.1
+     - -2.1
    * - output hold
-     - -7.8
-     - -5.7
-     - -3.8
-     - -5.9
-     - -4.0
-     - -3.0
+     - -7.7
+     - -5.8
+     - -3.7
+     - -2.9
+   * - ``rst_n`` bound
+     - +223.4
+     - +218.9
+     - -2.0
+     - -2.0
 
-A positive figure is optimism of the model. On paths into the block, keep a
-hold margin of 27 ps at SS and 12 ps at FF at the top, and on paths out of
-it a setup margin of 16 ps at SS. The model reads the
-bound on ``rst_n`` 145 to 229 ps better than the flat layout, because its
-setup arc already takes off the clock latency that the bound ignores, so
-check ``rst_n`` flat, with the block's netlist and SPEF.
+A positive figure is optimism of the model. The delivered columns give the
+port closest to flat over every corner and mode. Every port check of the
+delivered models reads at least 2.0 ps less slack than the flat layout, and
+the port closest to flat of each bus and check lies 2.0 to 7.8 ps below it.
+The raw models read the ``rst_n`` bound so much better because their setup
+arc already takes off the clock latency that the bound ignores. These
+figures are of the views of the 1.0 layouts (stage ``6_final``).
+``make views`` builds the views of the 1.1 layouts the same way, and
+``make wrapper-timing`` holds them to the same rule.
+
+The margin holds for the driver and load of the constraints
+(``BUFx2_ASAP7_75t_L`` and 4 fF). In a trial with ``HB1xp67_ASAP7_75t_R``
+driving every input and 16 fF on every output, the delivered base models
+read up to 5.4 ps more slack than the flat layout on inputs and 12.8 ps on
+the setup of ``scan_out`` at SS, and up to 4.7 ps at FF. If your drivers are
+weaker or your loads heavier, keep that margin at the top or time the ports
+flat, with the block's netlist and SPEF.
+
+``rst_n`` has no hold check in the models, and none in the flat timing
+either, whose constraints declare hold from ``rst_n`` false because the
+synchronizer takes the metastability. A hold or removal check that your
+chip needs on ``rst_n`` must therefore be timed flat.
 
 Checked and not checked
 -----------------------
 
-The whole sign-off of both revisions passed under the release bars in
+The runs below judged the release 1.0 layouts, the routed stage
+``6_final``, before the spare cells and the metal-only change. The whole
+sign-off of both revisions passed under the release bars in
 ``runs/011_release.rst``, with the project's own checks and the compare of
 both layouts. Earlier runs of ``runs/009_acs_loop_and_port_buffers.rst``
 judged the same layouts without the function group. The figures below are

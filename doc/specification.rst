@@ -608,13 +608,14 @@ Clock gates are ICG cells behind ``clk_gate``: one per lane, closed while
 the lane is idle, and the wide register banks that synthesis gates by their
 load enables. The test enable of every gate is ``scan_en``.
 
-Scan is full: every flop except the two synchronizer flops is a mux-D scan
-flop. Synthesis maps to plain flops, the flow swaps them for ``SDFH`` scan
-flops after the floorplan, and stitches 16 chains by location after the first
-global placement, balanced in length, spread over the lane columns and the
-west strip. ``SDFH`` has only an inverting output, so the chains invert at
-each flop. ``scan_in[15:0]`` and ``scan_out[15:0]`` are RTL ports, with
-``scan_out`` tied low until the chains are stitched.
+Scan is full: every flop except the two synchronizer flops and the spare
+flops is a mux-D scan flop in a chain. Synthesis maps to plain flops, the
+flow swaps them for ``SDFH`` scan flops after the floorplan, and stitches 16
+chains by location after the first global placement, balanced in length,
+spread over the lane columns and the west strip. ``SDFH`` has only an
+inverting output, so the chains invert at each flop. ``scan_in[15:0]`` and
+``scan_out[15:0]`` are RTL ports, with ``scan_out`` tied low until the
+chains are stitched.
 
 Floorplan
 ---------
@@ -732,6 +733,191 @@ position 3 (the cost bus has no positions and lists ``cost_data`` from bit
 ``scan_out`` on the south edge. The order is kept in ``flow/pin_order.txt``,
 which the floorplan script reads; neither the base nor the final revision
 may change it.
+
+Spare cells
+-----------
+
+The routed layout of each revision carries spare cells, so that a late logic
+change can be made in metal alone. They are added by the stage ``7_spares``
+(``flow/spares.tcl``, settings ``SPARE_*`` in ``flow/flow.mk``), which runs
+after ``6_final``. It takes the fill out, places the spares in free sites
+with no existing cell moved, routes the new nets incrementally and puts the
+fill back. A change of spare cells is then made in the stage ``8_eco``
+(``flow/metal_eco.tcl``), which may only reconnect cells and is the
+sign-off layout (``LAYOUT_STAGE``). The first such change is the level-bus
+fix of design review item LF-3.
+
+Mix
+~~~
+
+Each group holds 17 spares and a tie cell, all LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - master
+     - per group
+     - in the block
+     - use in a change
+   * - ``NAND2x1``
+     - 3
+     - 147
+     - any function together with the inverters, gating a signal
+   * - ``NOR2x1``
+     - 3
+     - 147
+     - the AND of two registers taken from their inverted outputs
+   * - ``INVx1``
+     - 3
+     - 147
+     - polarity, and the select of a 2:1 mux
+   * - ``AND2x2``
+     - 1
+     - 49
+     - an enable or qualifier in one cell
+   * - ``AO21x1``
+     - 1
+     - 49
+     - one more term ORed into a condition
+   * - ``OA21x2``
+     - 1
+     - 49
+     - one more term ANDed into a condition, such as a hold
+   * - ``AO22x1``
+     - 1
+     - 49
+     - a 2:1 mux, with an inverter of the group for the select
+   * - ``BUFx2``
+     - 2
+     - 98
+     - driving a changed net to or from the group
+   * - ``SDFHx1``
+     - 2
+     - 98
+     - a register or a pipeline stage
+   * - ``TIELOx1``
+     - 1
+     - 49
+     - the group's tie cell, not a spare
+
+The 833 spares are 1.46% of the 56,893 cells of the synthesized base
+netlist, within the plan's aim of 1 to 2%. The kit has no MUX2 cell, so a
+2:1 mux is built from ``AO22x1`` and one inverter of the group.
+
+The mix follows the block's own logic, counted by function in the
+synthesized base netlist:
+
+.. list-table:: Cells of the synthesized base netlist by function
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - function
+     - cells
+     - share
+   * - flops (``DFFHQN``, scan flops after the swap)
+     - 17,431
+     - 30.6%
+   * - inverters
+     - 12,553
+     - 22.1%
+   * - AO gates
+     - 5,807
+     - 10.2%
+   * - OA gates
+     - 5,505
+     - 9.7%
+   * - full adders and majority gates
+     - 5,279
+     - 9.3%
+   * - AND gates
+     - 3,340
+     - 5.9%
+   * - OR gates
+     - 2,684
+     - 4.7%
+   * - ``NOR2``
+     - 801
+     - 1.4%
+   * - ``NAND2``
+     - 632
+     - 1.1%
+   * - buffers
+     - 54
+     - 0.1%
+   * - AOI and OAI gates, XOR and XNOR, clock gates, ties
+     - 2,807
+     - 4.9%
+
+Synthesis folds simple logic into AO and OA gates, which make up a fifth of
+the netlist, while ``NAND2`` and ``NOR2`` are only 2.5% of it. A change by
+hand is small, must be built from the few cells of one group, and mostly
+reads registers through their inverted outputs, because ``SDFH`` has only
+``QN``. ``NAND2``, ``NOR2`` and ``INV`` can build any function, so they make
+up 9 of the 17 spares, and three inverters match the inverters' large share.
+A typical late change adds one term to an existing condition, which is one
+``AO21`` or ``OA21``, so the AO and OA share is kept by one ``AO21``, one
+``OA21`` and one ``AO22``. The level-bus change of LF-3 takes three ``NOR2``,
+one ``NAND2``, two ``INV``, one ``AO21`` and one ``OA21`` in each lane. One
+``AND2`` stands for the 5.9% of AND gates, and an OR is made of ``NOR2`` and
+``INV``.
+
+A third of the block is flops, so every group holds two. They are
+``SDFHx1``, the flop as the design uses it. Of the 17,429 scan flops of
+the routed base, 17,002 are LVT ``SDFHx1`` and the others larger or SLVT,
+and no flop has an asynchronous reset, because every unit resets
+synchronously.
+Buffers are 0.1% of the synthesized netlist, but the routed base holds
+10,005 after the clock tree, repair and hold fixing, and a changed net may
+have to reach a group up to 30 um away, so every group holds two
+``BUFx2``. Adders and XOR gates are left out, because a change to the
+arithmetic needs more cells than a group holds.
+
+Grid
+~~~~
+
+The 49 groups stand on a grid of 7 columns and 7 rows. One column runs down
+the middle of the west strip. Each lane column, from the strip or the
+previous lane's macros to the east edge of the lane's own macros, holds two,
+at a quarter and at three quarters of its width. The row pitch of 30 um
+(``SPARE_PITCH_Y``) gives 7 rows over the core, 30.55 um apart. Each cell of
+a group takes the free site nearest the group's grid point, in the rows up
+to 15 um above and below it (``SPARE_MAX_DISTANCE``). Beside the macros a
+group's centre can therefore lie up to 10.4 um from its grid point. The
+stage writes the grid point and the centre of every group to
+``reports/7_spares_groups.txt`` of each layout.
+
+Every design cell must lie within 30 um of the nearest group centre
+(``SPARE_MAX_DISTANCE_CELL``), and the stage fails otherwise. The farthest
+lies 20.7 um from a group in the base and 19.6 um in the final revision.
+
+Connections
+~~~~~~~~~~~
+
+Every data input of a group is tied low through the group's own
+``TIELOx1``, and every output is left open. The ``D``, ``SI`` and ``SE``
+pins of a spare flop are tied the same way, and its ``CLK`` joins the leaf
+net of the clock tree whose driver is nearest. The spare flops are therefore
+clocked and timed like the design's registers, and a change can use them
+without new clock wiring. They hang on 66 of the 1,234 leaves in the base
+and on 64 of the 1,238 in the final revision, and those leaves are routed
+again. Note that most of them lie behind a clock gate (64 in the base, 63 in
+the final), so such a spare flop is clocked only while its gate is open.
+
+Every spare, tie cell and tie net is held dont_touch, and the spares are
+placed FIRM, so that no later repair resizes, moves or removes them. The
+stage runs after scan stitching, so the spare flops are in no scan chain.
+They and the two synchronizer flops are the only flops outside the chains.
+
+The cells of group ``N`` are named ``spare_gN_<master>_<i>`` (for example
+``spare_g22_NOR2x1_0``), its tie cell ``spare_gN_tie`` and its tie net
+``spare_gN_tie_lo``. The groups are numbered row by row from the south-west
+corner, so group ``N`` stands in column ``N mod 7`` and row
+``floor(N / 7)``.
+
+A change that the spares cannot express is made by placing new cells into
+free sites, with no existing cell moved. The function that was lacking then
+joins the mix (``SPARE_MIX``).
 
 Power
 -----
