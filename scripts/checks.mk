@@ -13,7 +13,7 @@ FINAL_SPEF_VIEW := $(FLOW_RESULTS)/$(LAYOUT_STAGE).spef
 # Views that the final stage writes beside its database
 $(FINAL_NETLIST_VIEW) $(FINAL_SPEF_VIEW): $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb ;
 
-.PHONY: scan-shift scan-shift-fault clock-report clock-report-fault
+.PHONY: scan-shift scan-shift-fault scan-shift-spare-fault clock-report clock-report-fault
 
 scan-shift: $(FINAL_NETLIST_VIEW)
 	@echo "== scan shift simulation"
@@ -28,6 +28,16 @@ scan-shift-fault: $(FINAL_NETLIST_VIEW)
 		--work $(CHECKS_DIR)/scan_fault --jobs $(CHECK_JOBS) | tee $(CHECKS_DIR)/scan_fault/check.log
 	grep -q 'broken' $(CHECKS_DIR)/scan_fault/check.log
 	@echo "scan-shift-fault: the cut chain was found"
+
+# Give one chained flop a spare's name in a copy and expect the check to fail
+scan-shift-spare-fault: $(FINAL_NETLIST_VIEW)
+	@echo "== scan shift simulation with a spare flop in a chain"
+	mkdir -p $(CHECKS_DIR)/scan_spare_fault
+	sed -f tests/cases/scan_spare_chained.sed $< > $(CHECKS_DIR)/scan_spare_fault/netlist.v
+	! python3 scripts/scan_shift.py --netlist $(CHECKS_DIR)/scan_spare_fault/netlist.v \
+		--work $(CHECKS_DIR)/scan_spare_fault --jobs $(CHECK_JOBS) | tee $(CHECKS_DIR)/scan_spare_fault/check.log
+	grep -q 'spare flops in a chain' $(CHECKS_DIR)/scan_spare_fault/check.log
+	@echo "scan-shift-spare-fault: the chained spare flop was found"
 
 clock-report: $(FINAL_DEF_VIEW) $(FINAL_SPEF_VIEW)
 	@echo "== clock tree report"

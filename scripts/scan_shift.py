@@ -197,13 +197,14 @@ def write_models(masters, model_dir, sram_dir, out_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=os.environ.get("FLOW_RESULTS", "build/flow") + "/" + os.environ.get("LAYOUT_STAGE", "7_spares") + ".v")
+    parser.add_argument("--netlist", default=os.environ.get("FLOW_RESULTS", "build/flow") + "/" + os.environ.get("LAYOUT_STAGE", "8_eco") + ".v")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--top", default="brocket_rdoq")
     parser.add_argument("--bench", default="scripts/scan_shift_tb.sv")
     parser.add_argument("--sram-models", default="rtl/sram_models")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="spare_g")
     args = parser.parse_args()
 
     netlist = Path(args.netlist)
@@ -222,9 +223,15 @@ def main():
     chains = sum(1 for name in ports if name.startswith("scan_in["))
     if chains == 0 or chains != sum(1 for name in ports if name.startswith("scan_out[")):
         fail("scan_in and scan_out ports are missing or differ in width")
-    scan_flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
+    # Keep the spare flops apart
+    # They must stay out of every chain until a change takes one.
+    scan_flops = [name for name, (master, _) in instances.items()
+                  if SCAN_FLOP.match(master) and not name.startswith(args.spare_prefix)]
+    spare_flops = [name for name, (master, _) in instances.items()
+                   if SCAN_FLOP.match(master) and name.startswith(args.spare_prefix)]
     plain_flops = [name for name, (master, _) in instances.items() if re.match(r"^(DFF|DHL|DLL)", master)]
-    log(f"{len(instances)} instances, {len(scan_flops)} scan flops, {len(plain_flops)} plain flops, {chains} chains")
+    log(f"{len(instances)} instances, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops, "
+        f"{len(plain_flops)} plain flops, {chains} chains")
 
     # Trace the chains in the netlist
     traced, member_of = trace_chains(ports, aliases, instances, chains)
@@ -241,6 +248,9 @@ def main():
     outside = [name for name in scan_flops if name not in member_of]
     if outside:
         structural_errors.append(f"{len(outside)} scan flops in no chain, such as {outside[0]}")
+    chained_spares = [name for name in spare_flops if name in member_of]
+    if chained_spares:
+        structural_errors.append(f"{len(chained_spares)} spare flops in a chain, such as {chained_spares[0]}")
 
     # Write the expected lengths and polarities for the testbench
     # A broken chain is expected with length 0, so that the simulation
