@@ -189,3 +189,25 @@ blank cell was not recorded by that run.
      - 12,228 (routed)
      - 32,610
      - ``011_release.rst``
+   * - spare cells on the 1.0 layout, base
+     - whole sign-off, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 69,750 (placed)
+     - 12,058 (routed)
+     - 32,610
+     - ``012_spare_cells.rst``
+   * - spare cells on the 1.0 layout, final
+     - whole sign-off, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 71,633 (placed)
+     - 12,325 (routed)
+     - 32,610
+     - ``012_spare_cells.rst``
