@@ -185,11 +185,14 @@ found it and what covers it now.
        ``test=reset,seed=5``.
      - low
      - The RTL holds a TU's first beat while its last word is in the first
-       tag stage (``eco/level_pause_fix.patch``). The 1.0 layouts still
-       have the pause until the metal-only ECO is applied.
+       tag stage (``eco/level_pause_fix.patch``). Both layouts carry the
+       fix as a metal-only change of spare cells (stage ``8_eco``).
+       Closed in release 1.1.
      - Every run fails on any idle cycle inside a TU with ``lvl_ready``
        high; ``test=short_phases,seed=11`` fails on the 1.0 RTL with five
-       pauses in each lane and passes on the fix.
+       pauses in each lane and passes on the fix. The ECO'd netlists are
+       proved equal to the fixed RTL and differ from the 1.0 RTL
+       (``runs/013_level_pause_eco.rst``).
    * - LF-4
      - The runs table gave cell area as a cell count, and the integration
        notes gave the M9 straps a 21.6 um pitch against the 8.1 um of the
@@ -197,4 +200,40 @@ found it and what covers it now.
      - low
      - Separate columns for cells and area, and the grid pitch corrected.
      - ``runs/runs.rst``, ``doc/integration.rst``.
-
+   * - R-3
+     - The fault inputs that the project writes stood in ``tests/faults/``,
+       where the requirements keep them in ``tests/cases/``.
+     - low
+     - Moved to ``tests/cases/``, with every reference.
+     - The sign-off's ``faults`` check and the own fault targets, which read
+       them from there (``runs/013_level_pause_eco.rst``).
+   * - R-4
+     - The 1.0 Liberty views read input hold up to 27 ps and the ``rst_n``
+       bound 145 to 229 ps more optimistically than the flat layout.
+     - medium
+     - ``scripts/liberty_margin.py`` moves every arc that reads optimistic
+       against flat timing to 2 ps on the pessimistic side. With a weaker
+       driver and 16 fF loads the models still read up to 12.8 ps
+       optimistic, and ``rst_n`` hold has no check in either view.
+     - ``make wrapper-timing``, which fails on any optimistic port check,
+       and ``make wrapper-timing-fault-margin`` on the raw models
+       (``runs/014_release_1_1.rst``).
+   * - R-5
+     - The run records gave slack figures but no path.
+     - low
+     - ``scripts/path_excerpt.py`` prints the worst setup path at SS in
+       ``func`` and the worst hold path at FF of a sign-off run folder.
+     - The excerpts in ``runs/012_spare_cells.rst`` and
+       ``runs/013_level_pause_eco.rst``; a truncated report
+       (``tests/cases/setup_truncated.rpt``) makes the script fail.
+   * - R-6
+     - The routed netlist was proved only as far as the placed netlist, and
+       the sign-off's own compare left 1,081 compare points of the base
+       (1,142 of the final) to random cycles.
+     - medium
+     - ``make equiv-routed`` proves the routed netlist against the
+       synthesized netlist of the fixed RTL with paired registers, and
+       ``equiv-routed-rtl`` against the fixed RTL itself; both are in
+       ``make signoff``, and an undecided point fails.
+     - ``make equiv-routed-fault`` turns one NAND2 into an AND2 and the
+       proof fails (``runs/013_level_pause_eco.rst``).
