@@ -16,6 +16,7 @@ UNITS = [
     ("group decision", r"u_group_decision|u_cost_rec", "#f58231"),
     ("rate read", r"u_rate_ctx", "#911eb4"),
     ("west strip units", r"^u_(coef_ingress|cfg_regs|tu_distributor|level_merge|rst_sync)", "#ffe119"),
+    ("spare cells", r"^spare_g", "#000000"),
     ("clock tree and repair", r".", "#808080"),
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
