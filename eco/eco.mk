@@ -166,6 +166,11 @@ final-compare-fault: $(FINAL_FRAME) $(FINAL_LAYOUT_FRAME)
 	grep -q '^FAIL  macro places' $(FINAL_DIR)/compare_fault.log
 	@echo "final-compare-fault: the moved macro was found"
 
+# One own check or fault target on the final layout, such as
+# final-check-equiv-routed-fault
+final-check-%:
+	$(FINAL_CHECK_MAKE) $*
+
 # Own checks on the final layout, every one run even when one fails
 .PHONY: final-checks
 final-checks:
