@@ -211,3 +211,25 @@ blank cell was not recorded by that run.
      - 12,325 (routed)
      - 32,610
      - ``012_spare_cells.rst``
+   * - metal-only fix of the level-bus pause, base
+     - whole sign-off with ``--record``, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 69,750 (placed)
+     - 12,058 (routed)
+     - 32,610
+     - ``013_level_pause_eco.rst``
+   * - metal-only fix of the level-bus pause, final
+     - whole sign-off with ``--record``, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 71,633 (placed)
+     - 12,325 (routed)
+     - 32,610
+     - ``013_level_pause_eco.rst``
