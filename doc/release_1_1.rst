@@ -162,8 +162,9 @@ Nothing is pending in ``signoff/pending``. These limits stand:
 - Most spare flops hang on gated clock leaves (64 of 66 in the base), so a
   change that takes one may need to move its clock pin by metal.
 - The sign-off's own compare of the routed netlist with the RTL leaves
-  about 1,100 compare points to random cycles; the project's proofs cover
-  them.
+  about 1,100 compare points to random cycles. The project's proofs have no
+  such gap: register by register against the fixed RTL's netlist, and at
+  the outputs against the fixed RTL.
 - The third candidate of the final revision wins only with lambda near
   65,535 or where ``Lf`` is clamped at 4,095, which the picture-quality
   review should know.

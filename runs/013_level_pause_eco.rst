@@ -111,8 +111,8 @@ Proofs
 
 The sign-off's ``equiv`` (against ``files.synth``, the fixed RTL's
 netlist) and ``rtl`` checks passed on both; its ``rtl`` check leaves 1,081
-(base) and 1,142 (final) compare points to random cycles, which the project's
-proofs above cover.
+(base) and 1,142 (final) compare points to random cycles, where the project's
+proofs above have no such gap.
 
 Own checks
 ----------
