@@ -628,10 +628,13 @@ port closest to flat over every corner and mode. Every port check of the
 delivered models reads at least 2.0 ps less slack than the flat layout, and
 the port closest to flat of each bus and check lies 2.0 to 7.8 ps below it.
 The raw models read the ``rst_n`` bound so much better because their setup
-arc already takes off the clock latency that the bound ignores. These
-figures are of the views of the 1.0 layouts (stage ``6_final``).
-``make views`` builds the views of the 1.1 layouts the same way, and
-``make wrapper-timing`` holds them to the same rule.
+arc already takes off the clock latency that the bound ignores. The
+table gives the views of the 1.0 layouts (stage ``6_final``). The views of
+the 1.1 layouts (stage ``8_eco``), made in the release run of
+``runs/014_release_1_1.rst``, keep every port check below flat as well: the
+closest port of each bus and check lies 2.0 to 7.6 ps below it in the base
+and 2.0 to 5.8 ps in the final, and the raw models read the ``rst_n`` bound
+223.6 and 219.1 ps above it.
 
 The margin holds for the driver and load of the constraints
 (``BUFx2_ASAP7_75t_L`` and 4 fF). In a trial with ``HB1xp67_ASAP7_75t_R``
@@ -649,8 +652,12 @@ chip needs on ``rst_n`` must therefore be timed flat.
 Checked and not checked
 -----------------------
 
-The runs below judged the release 1.0 layouts, the routed stage
-``6_final``, before the spare cells and the metal-only change. The whole
+The release 1.1 layouts (stage ``8_eco``) passed the whole sign-off under
+the release bars in ``runs/014_release_1_1.rst``, with every own check and
+the compare of both layouts, and their figures are those of
+``runs/013_level_pause_eco.rst``. The runs below judged the release 1.0
+layouts, the routed stage ``6_final``, before the spare cells and the
+metal-only change. The whole
 sign-off of both revisions passed under the release bars in
 ``runs/011_release.rst``, with the project's own checks and the compare of
 both layouts. Earlier runs of ``runs/009_acs_loop_and_port_buffers.rst``

@@ -1,9 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of Brocket-RDOQ is the release candidate that this note comes
-with; the release run names its commit (``runs/014_release_1_1.rst``). It
-holds the
+Release 1.1 of Brocket-RDOQ is commit ``f5f4d4f``. It holds the
 same two revisions as release 1.0, in the same outline of 152.496 x
 213.840 um with the same pins and pin order, and keeps the placement of
 each 1.0 layout. Two things changed:
@@ -14,6 +12,7 @@ each 1.0 layout. Two things changed:
   ``rtl/`` holds the fix, and both layouts carry it as a change of spare
   cells made in metal alone.
 
+The commits after ``f5f4d4f`` change documents and run records only.
 Which revision ships still depends on the picture-quality review of the
 third candidate, as in release 1.0.
 
@@ -134,8 +133,10 @@ Runs behind the release
    * - ``make signoff`` with ``--release`` in a fresh clone, then ``make
        views check-views wrapper-timing handoff``
        (``runs/014_release_1_1.rst``)
-     - the candidate
-     - not yet run
+     - ``f5f4d4f``
+     - SIGNOFF PASS under the release bars on both configurations, every
+       own check and the compare passed, views checked (every delivered
+       port check 2.0 ps or more below flat) and gathered
 
 Rebuilding 1.0
 --------------

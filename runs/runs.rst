@@ -233,3 +233,25 @@ blank cell was not recorded by that run.
      - 12,325 (routed)
      - 32,610
      - ``013_level_pause_eco.rst``
+   * - release run of 1.1 from a fresh clone, base
+     - whole sign-off, release bars, PASS
+     - +26.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 69,750 (placed)
+     - 12,058 (routed)
+     - 32,610
+     - ``014_release_1_1.rst``
+   * - release run of 1.1 from a fresh clone, final
+     - whole sign-off, release bars, PASS
+     - +26.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 71,633 (placed)
+     - 12,325 (routed)
+     - 32,610
+     - ``014_release_1_1.rst``
