@@ -48,7 +48,7 @@ wrapper_session = $(call views_session,$(1),scripts/wrapper_timing.tcl,wrapper_$
 	WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) $(4)) && \
 	grep '^wrapper-timing' $(VIEWS_DIR)/$(1)/logs/wrapper_$(2)_$(3).log
 
-.PHONY: views check-views check-views-fault wrapper-timing wrapper-timing-fault handoff
+.PHONY: views check-views check-views-fault check-views-fault-pin check-views-fault-corners wrapper-timing wrapper-timing-fault handoff
 .PHONY: wrapper-timing-fault-margin wrapper-timing-fault-budget
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
@@ -209,8 +209,12 @@ check-views: $(addprefix views-,$(VIEWS_REVISIONS))
 	python3 scripts/check_views.py --design $(TOP) \
 		$(foreach revision,$(VIEWS_REVISIONS),--revision $(revision) $(VIEWS_DIR)/$(revision) $(VIEWS_FLOW_$(revision))/$(VIEWS_STAGE).def)
 
+# Expect both faults of the view check to be found
+check-views-fault: check-views-fault-pin check-views-fault-corners
+	@echo "check-views-fault: the moved pin and the slow fast model were found"
+
 # Move one pin of the base abstract to another layer and expect the check to fail
-check-views-fault: views-base
+check-views-fault-pin: views-base
 	@echo "== pin check on an abstract with coef_cfg moved to M5"
 	rm -rf $(VIEWS_DIR)/fault
 	mkdir -p $(VIEWS_DIR)/fault
@@ -220,7 +224,20 @@ check-views-fault: views-base
 	! python3 scripts/check_views.py --design $(TOP) \
 		--revision base $(VIEWS_DIR)/fault $(VIEWS_FLOW_base)/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault/check.log
 	grep -q 'coef_cfg' $(VIEWS_DIR)/fault/check.log
-	@echo "check-views-fault: the moved pin was found"
+	@echo "check-views-fault-pin: the moved pin was found"
+
+# Give the base a fast model with the slow corner's delays, as a session with several
+# corners loaded writes it, and expect the corner order to fail at FF
+check-views-fault-corners: views-base
+	@echo "== corner order with the SS model delivered as FF"
+	rm -rf $(VIEWS_DIR)/fault_corners
+	mkdir -p $(VIEWS_DIR)/fault_corners
+	cp $(addprefix $(VIEWS_DIR)/base/,$(TOP).lef $(TOP).v $(TOP)_SS.lib $(TOP)_TT.lib) $(VIEWS_DIR)/fault_corners/
+	cp $(VIEWS_DIR)/base/$(TOP)_SS.lib $(VIEWS_DIR)/fault_corners/$(TOP)_FF.lib
+	! python3 scripts/check_views.py --design $(TOP) \
+		--revision base $(VIEWS_DIR)/fault_corners $(VIEWS_FLOW_base)/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault_corners/check.log
+	grep -q 'more at FF than at TT' $(VIEWS_DIR)/fault_corners/check.log
+	@echo "check-views-fault-corners: the fast model with slow delays was found"
 
 # Expect both faults of the wrapper timing to be found
 wrapper-timing-fault: wrapper-timing-fault-margin wrapper-timing-fault-budget
