@@ -70,7 +70,10 @@ of a revision is written to ``build/views/base`` or ``build/views/final``.
 
 Each timing model is written in a session with one corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
-and hides hold misses at the top. The models are written with ``scan_en``
+and hides hold misses at the top. ``make check-views`` fails on a model
+whose delays are not ordered so (``runs/015_view_corner_order.rst``: on the
+release views, every delay table of FF is below TT's by 0.74 ps or more, and
+every one of TT below SS's by 1.74 ps or more). The models are written with ``scan_en``
 free and with no driving cell, so a model holds the arcs of both modes and
 no driver delay. Their clock-to-output arcs and clock tree paths carry no
 derate, while their setup and hold arcs do. The kit has a single extraction
@@ -89,8 +92,9 @@ the abstract are the grid's edge shapes on M1, M2, M5, M6, M8 and M9.
        views-final`` for one)
    * - ``make check-views``
      - checks that the LEF, every Liberty model, the netlist and the DEF of
-       each revision have the same pins, directions, shapes and layers, and
-       that both abstracts have identical pins
+       each revision have the same pins, directions, shapes and layers, that
+       every delay arc reads less at FF than at TT and less at TT than at
+       SS, and that both abstracts have identical pins
    * - ``make wrapper-timing``
      - times each corner's model in a one-instance wrapper in both modes,
        compares every port check with the flat layout, and fails on a
