@@ -19,7 +19,10 @@ DESIGN_RTL_FILES := $(call design_list,d["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
 SRAM_MODELS := $(sort $(wildcard rtl/sram_models/*.v))
-SDC_FILES := constraints/$(TOP).sdc constraints/func.sdc constraints/shift.sdc
+SDC_FILES ?= constraints/$(TOP).sdc constraints/func.sdc constraints/shift.sdc
+# Constraints that synthesis reads, and the one file that the flow reads
+SYNTH_FUNC_SDC ?= constraints/func.sdc
+FLOW_SDC_SOURCE ?= constraints/$(TOP).sdc
 
 include tools/tools.mk
 
@@ -99,7 +102,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "== synthesis of $(TOP), LANES=$(LANES)"
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR)/run LANES=$(LANES) SYNTH_SDC=constraints/func.sdc \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR)/run LANES=$(LANES) SYNTH_SDC=$(SYNTH_FUNC_SDC) \
 		SYNTH_RTL="$(SYNTH_RTL_FILES)" $(SYNTH_RUN) > $(SYNTH_DIR)/run/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/run/synth.log; exit 1; }
 	python3 tools/synth_summary.py $(SYNTH_DIR)/run | tee $(SYNTH_DIR)/summary.txt
@@ -108,10 +111,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # The flow reads one self-contained copy of the constraints, with scan_en left free.
 $(SYNTH_DIR)/sdc.sha: FORCE
-	$(call stamp_inputs,,constraints/$(TOP).sdc)
+	$(call stamp_inputs,,$(FLOW_SDC_SOURCE))
 
 $(SYNTH_SDC): $(SYNTH_DIR)/sdc.sha
-	{ echo "set ::sdc_mode flow"; cat constraints/$(TOP).sdc; } > $@.new
+	{ echo "set ::sdc_mode flow"; cat $(FLOW_SDC_SOURCE); } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; else mv $@.new $@; fi
 
 # Equivalence

@@ -90,8 +90,24 @@ export LAYOUT_STAGE ?= 8_eco
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
 FLOORPLAN_INPUTS ?=
 
+# Stage scripts after the floorplan
+# A configuration in the same frame may give a stage a script of its own.
+# The names stay outside the stage settings, so that the stamps of the
+# other configurations keep their text.
+SCRIPT_PDN ?= $(FLOW_DIR)/pdn.tcl
+SCRIPT_PLACE ?= $(FLOW_DIR)/place.tcl
+SCRIPT_CTS ?= $(FLOW_DIR)/cts.tcl
+SCRIPT_ROUTE ?= $(FLOW_DIR)/route.tcl
+SCRIPT_FINAL ?= $(FLOW_DIR)/final.tcl
+# Scripts that such a stage script reads beyond its own
+SCRIPT_PDN_INPUTS ?=
+SCRIPT_PLACE_INPUTS ?=
+SCRIPT_CTS_INPUTS ?=
+# Settings of such a configuration, added to its stamps only when given
+STAGE_EXTRA ?=
+
 FLOW_STAGE = mkdir -p $(FLOW_LOGS) && FLOW_FROM=$(1) $(PNR) $(PNR_FLAGS) \
-	-log $(FLOW_LOGS)/$(2).log $(FLOW_DIR)/$(3)
+	-log $(FLOW_LOGS)/$(2).log $(3)
 
 FLOW_SETUP = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
 
@@ -122,7 +138,7 @@ STAGE_PATHS = FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_STAGE FLOW_SETUP
 STAGE_SETTINGS = $(foreach name,$(sort $(filter-out $(STAGE_PATHS),$(filter FLOW_% FLOOR_% SCAN_% PLACE_% CTS_% HOLD_% SETUP_% ROUTE_%,$(.VARIABLES)))),$(name)=$($(name)))
 
 define stage_stamp
-	$(file >$@.new,$(STAGE_SETTINGS)$(if $(2), $(2)))
+	$(file >$@.new,$(STAGE_SETTINGS)$(if $(2), $(2))$(if $(STAGE_EXTRA), $(STAGE_EXTRA)))
 	@sha256sum $(1) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
 endef
@@ -132,19 +148,19 @@ $(FLOW_RESULTS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 		$(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pins.tcl $(FLOOR_PIN_ORDER))
 
 $(FLOW_RESULTS)/2_pdn.sha: $(FLOW_RESULTS)/1_floorplan.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/pdn.tcl)
+	$(call stage_stamp,$< $(SCRIPT_PDN) $(SCRIPT_PDN_INPUTS))
 
 $(FLOW_RESULTS)/3_place.sha: $(FLOW_RESULTS)/2_pdn.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/scan_stitch.tcl)
+	$(call stage_stamp,$< $(SCRIPT_PLACE) $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/scan_stitch.tcl $(SCRIPT_PLACE_INPUTS))
 
 $(FLOW_RESULTS)/4_cts.sha: $(FLOW_RESULTS)/3_place.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/cts.tcl)
+	$(call stage_stamp,$< $(SCRIPT_CTS) $(SCRIPT_CTS_INPUTS))
 
 $(FLOW_RESULTS)/5_route.sha: $(FLOW_RESULTS)/4_cts.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/route.tcl)
+	$(call stage_stamp,$< $(SCRIPT_ROUTE))
 
 $(FLOW_RESULTS)/6_final.sha: $(FLOW_RESULTS)/5_route.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/final.tcl)
+	$(call stage_stamp,$< $(SCRIPT_FINAL))
 
 $(FLOW_RESULTS)/7_spares.sha: $(FLOW_RESULTS)/6_final.sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS))
@@ -165,27 +181,27 @@ $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.sha $(FLOORPLAN_INP
 
 $(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/2_pdn.sha $(FLOW_RESULTS)/1_floorplan.odb
 	@echo "== power grid"
-	$(call FLOW_STAGE,1_floorplan,2_pdn,pdn.tcl)
+	$(call FLOW_STAGE,1_floorplan,2_pdn,$(SCRIPT_PDN))
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.sha $(FLOW_RESULTS)/2_pdn.odb
 	@echo "== placement"
-	$(call FLOW_STAGE,2_pdn,3_place,place.tcl)
+	$(call FLOW_STAGE,2_pdn,3_place,$(SCRIPT_PLACE))
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.sha $(FLOW_RESULTS)/3_place.odb
 	@echo "== clock tree"
-	$(call FLOW_STAGE,3_place,4_cts,cts.tcl)
+	$(call FLOW_STAGE,3_place,4_cts,$(SCRIPT_CTS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.sha $(FLOW_RESULTS)/4_cts.odb
 	@echo "== routing"
-	$(call FLOW_STAGE,4_cts,5_route,route.tcl)
+	$(call FLOW_STAGE,4_cts,5_route,$(SCRIPT_ROUTE))
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.sha $(FLOW_RESULTS)/5_route.odb
 	@echo "== fill and final views"
-	$(call FLOW_STAGE,5_route,6_final,final.tcl)
+	$(call FLOW_STAGE,5_route,6_final,$(SCRIPT_FINAL))
 
 $(FLOW_RESULTS)/7_spares.odb: $(FLOW_RESULTS)/7_spares.sha $(FLOW_RESULTS)/6_final.odb
 	@echo "== spare cells"
-	$(call FLOW_STAGE,6_final,7_spares,spares.tcl)
+	$(call FLOW_STAGE,6_final,7_spares,$(FLOW_DIR)/spares.tcl)
 
 $(FLOW_RESULTS)/8_eco.odb: $(FLOW_RESULTS)/8_eco.sha $(FLOW_RESULTS)/7_spares.odb
 	@echo "== metal-only ECO"
@@ -194,7 +210,7 @@ $(FLOW_RESULTS)/8_eco.odb: $(FLOW_RESULTS)/8_eco.sha $(FLOW_RESULTS)/7_spares.od
 		--lib-dir $(FLOW_PLATFORM)/lib/NLDM --out $(FLOW_RESULTS)/8_eco_edits.tcl > $(FLOW_LOGS)/8_eco_edits.log \
 		|| { cat $(FLOW_LOGS)/8_eco_edits.log; exit 1; }
 	export ECO_STAGE=8_eco ECO_RECIPE=$(ECO_RECIPE) ECO_EDITS=$(FLOW_RESULTS)/8_eco_edits.tcl; \
-		$(call FLOW_STAGE,7_spares,8_eco,metal_eco.tcl)
+		$(call FLOW_STAGE,7_spares,8_eco,$(FLOW_DIR)/metal_eco.tcl)
 
 $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE)_gds.sha $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 	@echo "== GDS merge"
@@ -211,7 +227,7 @@ export ECO_EDITS ?=
 eco: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(ECO_EDITS)
 	@echo "== ECO"
 	test -n "$(ECO_EDITS)"
-	$(call FLOW_STAGE,6_final,7_eco,eco.tcl)
+	$(call FLOW_STAGE,6_final,7_eco,$(FLOW_DIR)/eco.tcl)
 
 # Check the placed design against the floorplan and scan targets
 flow-check: $(FLOW_RESULTS)/3_place.odb
