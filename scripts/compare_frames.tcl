@@ -1,7 +1,19 @@
 # Compare of two layout frames
 
+# Options: -grid_layers compares only the grid lines on those layers, with
+# the cuts whose bottom is one of them; -name names the second revision.
+set grid_layers {}
+set other final
+while {[string match -* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        -grid_layers {set grid_layers [lindex $argv 1]}
+        -name {set other [lindex $argv 1]}
+        default {puts "unknown option [lindex $argv 0]"; exit 2}
+    }
+    set argv [lrange $argv 2 end]
+}
 if {[llength $argv] != 5} {
-    puts "usage: tclsh scripts/compare_frames.tcl BASE_FRAME FINAL_FRAME PIN_ORDER BASE_DEF FINAL_DEF"
+    puts "usage: tclsh scripts/compare_frames.tcl ?-grid_layers LAYERS? ?-name NAME? BASE_FRAME FINAL_FRAME PIN_ORDER BASE_DEF FINAL_DEF"
     exit 2
 }
 lassign $argv base_frame final_frame pin_order_file base_def final_def
@@ -24,9 +36,10 @@ foreach {revision file} [list base $base_frame final $final_frame] {
 
 # Compare the frames entry by entry
 proc first_difference {mine theirs} {
-    foreach entry $mine other $theirs {
-        if {$entry ne $other} {
-            return "base '$entry', final '$other'"
+    global other
+    foreach entry $mine theirs_entry $theirs {
+        if {$entry ne $theirs_entry} {
+            return "base '$entry', $other '$theirs_entry'"
         }
     }
     return ""
@@ -34,14 +47,14 @@ proc first_difference {mine theirs} {
 foreach {name what} {frame_dbu "database units" frame_die "die" frame_core "core"} {
     set ours [set base::$name]
     set theirs [set final::$name]
-    result [expr {$ours eq $theirs}] "$what: base {$ours}, final {$theirs}"
+    result [expr {$ours eq $theirs}] "$what: base {$ours}, $other {$theirs}"
 }
 foreach {name what} {frame_rows rows frame_macros "macro places and orientations" frame_taps taps frame_pins "pin shapes and layers"} {
     set ours [set base::$name]
     set theirs [set final::$name]
     set difference [first_difference $ours $theirs]
     result [expr {[llength $ours] == [llength $theirs] && $difference eq ""}] \
-        "$what: [llength $ours] in the base, [llength $theirs] in the final $difference"
+        "$what: [llength $ours] in the base, [llength $theirs] in the $other $difference"
 }
 
 # Derive the pin order of each frame
@@ -87,12 +100,13 @@ foreach revision {base final} {
     set derived [pin_order $revision]
     set difference [first_difference $listed $derived]
     result [expr {[llength $listed] == [llength $derived] && $difference eq ""}] \
-        "pin order of the $revision against $pin_order_file: [llength $derived] pins [string map {base file} $difference]"
+        "pin order of the [expr {$revision eq "final" ? $other : $revision}] against $pin_order_file: [llength $derived] pins [string map {base file} $difference]"
 }
 
 # Compare the power grid
 # The special wiring of both supplies is compared shape by shape.
 proc special_wiring {def} {
+    global grid_layers
     set channel [open $def]
     set inside 0
     set shapes {}
@@ -102,7 +116,12 @@ proc special_wiring {def} {
         } elseif {[regexp {^END SPECIALNETS} $line]} {
             break
         } elseif {$inside} {
-            lappend shapes [string trim $line]
+            set line [string trim $line]
+            if {[llength $grid_layers] > 0 && [regexp {^(NEW|\+ ROUTED) (\S+) } $line -> kind layer]
+                    && $layer ni $grid_layers} {
+                continue
+            }
+            lappend shapes $line
         }
     }
     close $channel
@@ -111,8 +130,9 @@ proc special_wiring {def} {
 set base_grid [special_wiring $base_def]
 set final_grid [special_wiring $final_def]
 set difference [first_difference $base_grid $final_grid]
+set scope [expr {[llength $grid_layers] > 0 ? "on [join $grid_layers {, }] and the cuts above them" : "on every layer"}]
 result [expr {[llength $base_grid] > 0 && [llength $base_grid] == [llength $final_grid] && $difference eq ""}] \
-    "power grid: [llength $base_grid] lines of special wiring in the base, [llength $final_grid] in the final $difference"
+    "power grid $scope: [llength $base_grid] lines of special wiring in the base, [llength $final_grid] in the $other $difference"
 
 if {$failures > 0} {
     puts "frame compare FAILED: $failures differences"
