@@ -76,3 +76,31 @@ layout-compare-fault: $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def
 	! python3 scripts/compare_layouts.py $(FLOW_RESULTS)/7_spares.def $(CHECKS_DIR)/compare_fault/8_eco.def \
 		--base-layers | tee $(CHECKS_DIR)/compare_fault/check.log
 	@echo "layout-compare-fault: the moved cell was found"
+
+# Trace every spare flop's clock back to the clock port
+SPARE_CLOCKS_FAULT_NETLIST ?= build/flow/8_eco.v
+.PHONY: spare-clocks spare-clocks-fault spare-clocks-selftest
+spare-clocks: $(FINAL_NETLIST_VIEW)
+	@echo "== spare flop clocks"
+	python3 scripts/check_spare_clocks.py --netlist $<
+
+# The released base layout hung its spares on gated leaves after routing, so
+# the check must fail on it. The netlist is read as released and is kept out
+# of the prerequisites, so that make never rebuilds it.
+spare-clocks-fault:
+	@echo "== spare flop clocks on the released base netlist"
+	test -f $(SPARE_CLOCKS_FAULT_NETLIST)
+	mkdir -p $(CHECKS_DIR)/spare_clocks_fault
+	! python3 scripts/check_spare_clocks.py --netlist $(SPARE_CLOCKS_FAULT_NETLIST) \
+		| tee $(CHECKS_DIR)/spare_clocks_fault/check.log
+	grep -Eq 'FAIL [0-9]+ spare flops? (is|are) gated' $(CHECKS_DIR)/spare_clocks_fault/check.log
+	@echo "spare-clocks-fault: the gated spare flops were found"
+
+spare-clocks-selftest:
+	@echo "== spare flop clock check on its own test netlists"
+	mkdir -p $(CHECKS_DIR)/spare_clocks_selftest
+	python3 scripts/check_spare_clocks.py --netlist tests/cases/spare_clocks_ungated.v
+	! python3 scripts/check_spare_clocks.py --netlist tests/cases/spare_clocks_gated.v \
+		| tee $(CHECKS_DIR)/spare_clocks_selftest/gated.log
+	grep -q 'FAIL 1 spare flop is gated' $(CHECKS_DIR)/spare_clocks_selftest/gated.log
+	@echo "spare-clocks-selftest: the ungated case passed and the gated case failed"
