@@ -258,3 +258,4 @@ include scripts/equiv.mk
 # Final RTL drop
 include eco/eco.mk
 include flow/views.mk
+include grade/grade.mk
