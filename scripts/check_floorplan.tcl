@@ -243,11 +243,15 @@ foreach term [$block getBTerms] {
 result [expr {$high_wires == 0}] "no signal wire or pin above $::env(FLOW_MAX_LAYER) ($high_wires found)"
 
 # Check the plain flops
+# Spare flops are scan flops that stay off the chains.
 set scan_flops 0
+set spare_flops 0
 set plain {}
 foreach inst $cells {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name]} {
+    if {[string match SDFH* $master_name] && [string match spare_g* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master_name]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
         lappend plain [$inst getName]
@@ -302,6 +306,7 @@ proc next_loads {net} {
 set chain_count $::env(SCAN_CHAINS)
 set lengths {}
 set chained 0
+set spares_chained 0
 set chain_faults 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set term [$block findBTerm "scan_in\[$chain\]"]
@@ -319,6 +324,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set ports [lsearch -all -inline -index 0 $loads port]
         if {[llength $flops] == 1} {
             set inst [lindex $flops 0 1]
+            if {[string match spare_g* [$inst getName]]} {
+                incr spares_chained
+            }
             incr length
             set net [[$inst findITerm QN] getNet]
             if {$net eq "NULL" || $length > $scan_flops} {
@@ -350,6 +358,9 @@ if {[llength $lengths] > 0} {
 result [expr {$chain_faults == 0}] "$chain_count chains from scan_in to scan_out of the same index ($chain_faults faults)"
 result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
 result [expr {$longest - $shortest <= 1}] "chains balanced, $shortest to $longest flops"
+if {$spare_flops > 0} {
+    result [expr {$spares_chained == 0}] "$spare_flops spare flops, $spares_chained of them on a chain"
+}
 
 # Check the scan enable tree
 set enable_net [[$block findBTerm scan_en] getNet]

@@ -104,3 +104,18 @@ spare-clocks-selftest:
 		| tee $(CHECKS_DIR)/spare_clocks_selftest/gated.log
 	grep -q 'FAIL 1 spare flop is gated' $(CHECKS_DIR)/spare_clocks_selftest/gated.log
 	@echo "spare-clocks-selftest: the ungated case passed and the gated case failed"
+
+# Distance of every design cell to its nearest spare group
+SPARE_DISTANCE_LIMIT ?= 30
+.PHONY: spare-distance spare-distance-fault
+spare-distance: $(FINAL_DEF_VIEW)
+	@echo "== distance to the spare groups"
+	python3 scripts/spare_distance.py $< --max-um $(SPARE_DISTANCE_LIMIT)
+
+# A limit below the groups' half pitch must fail
+spare-distance-fault: $(FINAL_DEF_VIEW)
+	@echo "== distance to the spare groups with a limit of 10 um"
+	mkdir -p $(CHECKS_DIR)/spare_distance_fault
+	! python3 scripts/spare_distance.py $< --max-um 10 | tee $(CHECKS_DIR)/spare_distance_fault/check.log
+	grep -q 'spare_distance: FAIL' $(CHECKS_DIR)/spare_distance_fault/check.log
+	@echo "spare-distance-fault: the far cell was found"
