@@ -179,7 +179,7 @@ $(BENCH_BIN): $(BENCH_DIR)/inputs.sha
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # Sign-off
-.PHONY: early signoff signoff-design ci ci-place ci-final
+.PHONY: early signoff signoff-design ci ci-place ci-final ci-grade
 
 early: $(PLACED_DEF)
 	@echo "== early sign-off on $(PLACED_DEF)"
@@ -197,12 +197,17 @@ OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report layout-compare \
 SIGNOFF_FINAL_CONFIG := signoff/$(TOP)_final.toml
 SIGNOFF_FLAGS ?=
 
+# The 1 GHz grade is judged by its own configuration, with flags of its own.
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory synth-fixed
 	$(MAKE) --no-print-directory final-layout
 	$(MAKE) --no-print-directory final-synth-fixed
-	@echo "== sign-off of both revisions"
+	$(MAKE) --no-print-directory grade-layout
+	@echo "== sign-off of both revisions and the 1 GHz grade"
 	@failed=""; \
+	$(MAKE) --no-print-directory released-check || failed="$$failed released-check"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -212,8 +217,38 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	    $(FINAL_CHECK_MAKE) $$check || failed="$$failed final-$$check"; \
 	done; \
 	$(MAKE) --no-print-directory final-compare || failed="$$failed final-compare"; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || failed="$$failed signoff-grade"; \
+	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command passed on both revisions and every own check ran without a failure"
+	echo "signoff: the command passed on all three configurations and every own check ran without a failure"
+
+# Released layouts
+# The 1.1 netlists and DEFs must rebuild byte for byte from a fresh clone.
+# Their hashes were written by make released-record from the build of the
+# 1.1 release run; the GDS files carry dates and are left out.
+RELEASED_HASHES := runs/release_1_1.sha256
+RELEASED_FILES := $(SYNTH_NETLIST) $(SYNTH_FIXED_DIR)/$(TOP).v $(FLOW_RESULTS)/8_eco.v $(FLOW_RESULTS)/8_eco.def \
+	build/final/synth/$(TOP).v build/final/synth_fixed/$(TOP).v build/final/flow/8_eco.v build/final/flow/8_eco.def
+.PHONY: released-record released-check released-check-fault
+
+released-record:
+	{ echo "# sha256 of the release 1.1 netlists and DEFs, written by make released-record"; \
+	  sha256sum $(RELEASED_FILES); } > $(RELEASED_HASHES)
+
+released-check:
+	@echo "== rebuilt 1.1 netlists and DEFs against $(RELEASED_HASHES)"
+	[ "$$(grep -vc '^#' $(RELEASED_HASHES))" -eq 8 ]
+	grep -v '^#' $(RELEASED_HASHES) | sha256sum --strict -c -
+
+# Change one line of a copy of the base DEF and expect the check to fail
+released-check-fault:
+	@echo "== rebuilt 1.1 check with one DEF line changed"
+	mkdir -p build/released_fault
+	sed '0,/^ *- /s/^ *- /- changed_/' $(FLOW_RESULTS)/8_eco.def > build/released_fault/8_eco.def
+	grep -v '^#' $(RELEASED_HASHES) | sed 's|$(FLOW_RESULTS)/8_eco.def|build/released_fault/8_eco.def|' \
+		> build/released_fault/hashes.txt
+	! sha256sum --strict -c build/released_fault/hashes.txt
+	@echo "released-check-fault: the changed DEF was found"
 
 # Continuous integration
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
@@ -223,12 +258,21 @@ ci-final: final-rtl
 	@echo "== sign-off of the final revision's design and bench"
 	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) --only lock,design,bench --out build/signoff/ci_final
 
+# The grade's design and bench run on its copy of the RTL, and its
+# placement, with the spare groups in, is reported by path class.
+ci-grade: grade-rtl
+	@echo "== sign-off of the 1 GHz grade's design and bench"
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade
+	$(MAKE) grade-report
+	$(MAKE) spare-clocks-selftest
+
 ci: signoff-design
 	$(MAKE) ci-final
 	$(MAKE) ci-place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) flow-check
+	$(MAKE) ci-grade
 	@echo "ci: every step passed"
 
 # Four-state check of the control outputs after reset
