@@ -17,6 +17,22 @@ WRAPPER_CLOCK_VARIATION ?= 0.05
 # Pessimism of the delivered models over the flat layout, in ps
 VIEWS_LIBERTY_MARGIN ?= 2
 
+# Drive and load range of the delivered models
+# Every input is driven from each driver and every output loaded with each
+# load (fF) in turn. A point is named DRIVER-LOADfF.
+WRAPPER_RANGE_DRIVERS ?= BUFx2_ASAP7_75t_R BUFx8_ASAP7_75t_L
+WRAPPER_RANGE_LOADS ?= 1 64
+WRAPPER_RANGE_POINTS = $(foreach driver,$(WRAPPER_RANGE_DRIVERS),$(foreach load,$(WRAPPER_RANGE_LOADS),$(driver)-$(load)fF))
+# A point outside the range, at which the base models read optimistic
+WRAPPER_RANGE_FAULT ?= HB1xp67_ASAP7_75t_R-16fF
+
+# Constraints of the views
+# VIEWS_SDC_SOURCE is the constraint file that the models and the wrapper's
+# flow mode read, and VIEWS_MODE_SDC_DIR holds the func.sdc and shift.sdc
+# of the modes.
+VIEWS_SDC_SOURCE ?= constraints/$(TOP).sdc
+VIEWS_MODE_SDC_DIR ?= constraints
+
 # Routed layout, sign-off configuration and last whole sign-off run of each revision
 # Every view is written from the stage VIEWS_STAGE of the layout.
 VIEWS_STAGE ?= $(LAYOUT_STAGE)
@@ -26,6 +42,9 @@ VIEWS_SIGNOFF_base ?= signoff/$(TOP).toml
 VIEWS_SIGNOFF_final ?= signoff/$(TOP)_final.toml
 VIEWS_REPORT_base ?= build/signoff/$(TOP)/report.json
 VIEWS_REPORT_final ?= build/signoff/$(TOP)-final/report.json
+VIEWS_FLOW_grade ?= build/grade/flow
+VIEWS_SIGNOFF_grade ?= signoff/$(TOP)_1ghz.toml
+VIEWS_REPORT_grade ?= build/signoff/$(TOP)_1ghz/report.json
 
 VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
@@ -44,32 +63,74 @@ case_mode = $(word 2,$(subst _, ,$(1)))
 wrapper_session = $(call views_session,$(1),scripts/wrapper_timing.tcl,wrapper_$(2)_$(3),WRAPPER_VIEW=$(2) \
 	VIEWS_CORNER=$(call case_corner,$(3)) WRAPPER_MODE=$(call case_mode,$(3)) \
 	WRAPPER_OUT=$(VIEWS_DIR)/$(1)/wrapper WRAPPER_RESULT=$(VIEWS_DIR)/$(1)/wrapper/$(2)_$(3).txt \
-	WRAPPER_SDC_DIR=$(if $(filter flow,$(call case_mode,$(3))),$(VIEWS_DIR)/sdc,constraints) \
+	WRAPPER_SDC_DIR=$(if $(filter flow,$(call case_mode,$(3))),$(VIEWS_DIR)/sdc,$(VIEWS_MODE_SDC_DIR)) \
 	WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) $(4)) && \
 	grep '^wrapper-timing' $(VIEWS_DIR)/$(1)/logs/wrapper_$(2)_$(3).log
 
+# Driver and load of a range point such as BUFx2_ASAP7_75t_L-4fF
+point_driver = $(word 1,$(subst -, ,$(1)))
+point_load = $(patsubst %fF,%,$(word 2,$(subst -, ,$(1))))
+
+# One wrapper session at a range point: revision, view, point, case, settings
+range_session = $(call views_session,$(1),scripts/wrapper_timing.tcl,range_$(3)_$(2)_$(4),WRAPPER_VIEW=$(2) \
+	VIEWS_CORNER=$(call case_corner,$(4)) WRAPPER_MODE=$(call case_mode,$(4)) \
+	WRAPPER_OUT=$(VIEWS_DIR)/$(1)/wrapper_range WRAPPER_RESULT=$(VIEWS_DIR)/$(1)/wrapper_range/$(3)/$(2)_$(4).txt \
+	WRAPPER_SDC_DIR=$(if $(filter flow,$(call case_mode,$(4))),$(VIEWS_DIR)/sdc,$(VIEWS_MODE_SDC_DIR)) \
+	WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) \
+	WRAPPER_DRIVER=$(call point_driver,$(3)) WRAPPER_LOAD=$(call point_load,$(3)) $(5)) && \
+	grep '^wrapper-timing.* PASS' $(VIEWS_DIR)/$(1)/logs/range_$(3)_$(2)_$(4).log
+
 .PHONY: views check-views check-views-fault check-views-fault-pin check-views-fault-corners wrapper-timing wrapper-timing-fault handoff
-.PHONY: wrapper-timing-fault-margin wrapper-timing-fault-budget
+.PHONY: wrapper-timing-fault-margin wrapper-timing-fault-budget wrapper-range wrapper-range-fault
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
 wrapper-timing: $(addprefix wrapper-timing-,$(VIEWS_REVISIONS))
+wrapper-range: $(addprefix wrapper-range-,$(VIEWS_REVISIONS))
 
 # Constraints of the timing models
 # The models are written with scan_en free and without set_driving_cell,
 # which write_timing_model would otherwise count into every arc.
 $(VIEWS_DIR)/sdc/model.sha: FORCE
-	$(call stamp_inputs,flow,constraints/$(TOP).sdc)
+	$(call stamp_inputs,flow,$(VIEWS_SDC_SOURCE))
 
 $(VIEWS_DIR)/sdc/model.sdc: $(VIEWS_DIR)/sdc/model.sha
-	{ echo "set ::sdc_mode flow"; sed '/^ *set_driving_cell/d' constraints/$(TOP).sdc; } > $@
+	{ echo "set ::sdc_mode flow"; sed '/^ *set_driving_cell/d' $(VIEWS_SDC_SOURCE); } > $@
 	! grep -q set_driving_cell $@
 
 # Constraints of the flow mode in the wrapper
 $(VIEWS_DIR)/sdc/flow.sdc: $(VIEWS_DIR)/sdc/model.sha
-	{ echo "set ::sdc_mode flow"; cat constraints/$(TOP).sdc; } > $@
+	{ echo "set ::sdc_mode flow"; cat $(VIEWS_SDC_SOURCE); } > $@
+
+# Port timing of the flat layout, the raw and the delivered models at one
+# range point: revision, point
+define range_rules
+$(VIEWS_DIR)/$(1)/wrapper_range/$(2)/flat_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
+		$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(TOP)_$(corner).spef)
+	@mkdir -p $$(@D)
+	$$(call range_session,$(1),flat,$(2),$$*,WRAPPER_DEF=$(VIEWS_FLOW_$(1))/$(VIEWS_STAGE).def \
+		WRAPPER_SPEF=$(VIEWS_DIR)/$(1)/$(TOP)_$$(call case_corner,$$*).spef)
+
+$(VIEWS_DIR)/$(1)/wrapper_range/$(2)/raw_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
+		$(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).lef $(foreach corner,$(VIEWS_CORNERS),raw/$(TOP)_$(corner).lib))
+	@mkdir -p $$(@D)
+	$$(call range_session,$(1),raw,$(2),$$*,WRAPPER_LEF=$(VIEWS_DIR)/$(1)/$(TOP).lef \
+		WRAPPER_LIB=$(VIEWS_DIR)/$(1)/raw/$(TOP)_$$(call case_corner,$$*).lib)
+
+$(VIEWS_DIR)/$(1)/wrapper_range/$(2)/block_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
+		$(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).lef $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib))
+	@mkdir -p $$(@D)
+	$$(call range_session,$(1),block,$(2),$$*,WRAPPER_LEF=$(VIEWS_DIR)/$(1)/$(TOP).lef \
+		WRAPPER_LIB=$(VIEWS_DIR)/$(1)/$(TOP)_$$(call case_corner,$$*).lib)
+
+.SECONDARY: $(foreach view,flat raw block,$(foreach case,$(WRAPPER_CASES),$(VIEWS_DIR)/$(1)/wrapper_range/$(2)/$(view)_$(case).txt))
+endef
+
+# Range runs that the margin step of a revision counts: revision, views, corner
+margin_range_files = $(if $(VIEWS_RANGE_$(1)),$(foreach point,$(WRAPPER_RANGE_POINTS),$(foreach view,$(2), \
+	$(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper_range/$(point)/$(view)_$(3)_$(mode).txt))))
 
 define views_rules
-.PHONY: views-$(1) wrapper-timing-$(1) handoff-$(1)
+.PHONY: views-$(1) wrapper-timing-$(1) wrapper-range-$(1) handoff-$(1)
 
 views-$(1): $(addprefix $(VIEWS_DIR)/$(1)/,$(VIEWS_FILES))
 	@echo "views-$(1): $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)/$(1)"
@@ -116,7 +177,7 @@ $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/model.sha $(VIEWS_DIR)/$(1
 # Constraints of each mode, resolved on the routed tree at the slow corner
 $(VIEWS_DIR)/$(1)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(1)/sdc.sha $(VIEWS_DIR)/$(1)/$(TOP)_SS.spef
 	@echo "== views-$(1): constraints of $$*"
-	$$(call views_session,$(1),$(FLOW_DIR)/views_sdc.tcl,sdc_$$*,VIEWS_CORNER=SS VIEWS_MODE=$$* VIEWS_SDC_DIR=constraints)
+	$$(call views_session,$(1),$(FLOW_DIR)/views_sdc.tcl,sdc_$$*,VIEWS_CORNER=SS VIEWS_MODE=$$* VIEWS_SDC_DIR=$(VIEWS_MODE_SDC_DIR))
 
 # Port timing of the flat layout
 $(VIEWS_DIR)/$(1)/wrapper/flat_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/sdc/flow.sdc \
@@ -134,14 +195,25 @@ $(VIEWS_DIR)/$(1)/wrapper/raw_%.txt: $(VIEWS_DIR)/$(1)/wrapper.sha $(VIEWS_DIR)/
 
 # Delivered timing models
 # Each arc of a port check is moved to the pessimistic side of the flat
-# layout, by the largest gap of every mode in the wrapper.
-$(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib $(VIEWS_DIR)/margin.sha \
-		$(foreach view,flat raw,$(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/$(view)_%_$(mode).txt))
+# layout, by the largest gap of every mode in the wrapper. With
+# VIEWS_RANGE_$(1) set, the gaps at every point of the drive and load range
+# count as well.
+$(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib $(VIEWS_DIR)/margin.sha $(VIEWS_DIR)/$(1)/range.sha \
+		$(foreach view,flat raw,$(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/$(view)_%_$(mode).txt)) \
+		$(call margin_range_files,$(1),flat raw,%)
 	@echo "== views-$(1): timing model at $$* with $(VIEWS_LIBERTY_MARGIN) ps margin over the flat layout"
 	python3 scripts/liberty_margin.py --model $$< --margin $(VIEWS_LIBERTY_MARGIN) \
 		--flat $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/flat_$$*_$(mode).txt) \
+		$(call margin_range_files,$(1),flat,$$*) \
 		--raw $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/raw_$$*_$(mode).txt) \
+		$(call margin_range_files,$(1),raw,$$*) \
 		--shifts $(VIEWS_DIR)/$(1)/wrapper/shifts_$$*.txt --out $$@
+
+# Stamp of the range that the margin step counts
+$(VIEWS_DIR)/$(1)/range.sha: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(if $(VIEWS_RANGE_$(1)),$(WRAPPER_RANGE_POINTS),none)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "== inputs changed: $$@"; fi
 
 # Port timing of the delivered models in a wrapper
 wrapper-timing-$(1): $(VIEWS_DIR)/$(1)/wrapper/summary.txt
@@ -163,6 +235,15 @@ $(VIEWS_DIR)/$(1)/wrapper/summary.txt: scripts/wrapper_compare.py scripts/libert
 		|| { cat $(VIEWS_DIR)/$(1)/logs/wrapper_compare.log; exit 1; }
 	@grep '^wrapper-compare' $(VIEWS_DIR)/$(1)/logs/wrapper_compare.log
 
+# Port timing over the drive and load range
+wrapper-range-$(1): $(foreach point,$(WRAPPER_RANGE_POINTS),$(foreach view,flat block, \
+		$(foreach case,$(WRAPPER_CASES),$(VIEWS_DIR)/$(1)/wrapper_range/$(point)/$(view)_$(case).txt)))
+	@echo "== wrapper timing of $(1) from $(WRAPPER_RANGE_DRIVERS) into $(WRAPPER_RANGE_LOADS) fF"
+	python3 scripts/wrapper_range.py --range $(VIEWS_DIR)/$(1)/wrapper_range --points $(WRAPPER_RANGE_POINTS) \
+		--cases $(WRAPPER_CASES) --view block --label $(1) --out $(VIEWS_DIR)/$(1)/wrapper_range/summary.txt
+
+$(foreach point,$(sort $(WRAPPER_RANGE_POINTS) $(WRAPPER_RANGE_FAULT)),$(eval $(call range_rules,$(1),$(point))))
+
 # Hand-off of the revision
 handoff-$(1): views-$(1) wrapper-timing-$(1)
 	@echo "== handoff-$(1)"
@@ -176,7 +257,7 @@ handoff-$(1): views-$(1) wrapper-timing-$(1)
 	$$(call copy_changed,$(VIEWS_REPORT_$(1)),$(HANDOFF_DIR)/$(1))
 endef
 
-$(foreach revision,base final,$(eval $(call views_rules,$(revision))))
+$(foreach revision,$(sort base final $(VIEWS_REVISIONS)),$(eval $(call views_rules,$(revision))))
 
 # Stamp of the margin step
 $(VIEWS_DIR)/margin.sha: FORCE
@@ -274,6 +355,17 @@ wrapper-timing-fault-budget: $(addprefix $(VIEWS_DIR)/base/,$(TOP).lef $(TOP)_SS
 	grep -q 'FAIL' $(VIEWS_DIR)/base/logs/wrapper_fault.log
 	test ! -e $(VIEWS_DIR)/fault/wrapper/block_SS_func.txt
 	@echo "wrapper-timing-fault-budget: the missed budget was found"
+
+# Time the base models at a point outside their range and expect optimism
+wrapper-range-fault: $(foreach view,flat block,$(foreach case,$(WRAPPER_CASES), \
+		$(VIEWS_DIR)/base/wrapper_range/$(WRAPPER_RANGE_FAULT)/$(view)_$(case).txt))
+	@echo "== wrapper timing of base at $(WRAPPER_RANGE_FAULT), outside the range"
+	! python3 scripts/wrapper_range.py --range $(VIEWS_DIR)/base/wrapper_range --points $(WRAPPER_RANGE_FAULT) \
+		--cases $(WRAPPER_CASES) --view block --label base > $(VIEWS_DIR)/base/logs/wrapper_range_fault.log 2>&1 \
+		|| { cat $(VIEWS_DIR)/base/logs/wrapper_range_fault.log; echo "wrapper-range-fault: the check passed"; exit 1; }
+	grep -q 'optimistic$$' $(VIEWS_DIR)/base/logs/wrapper_range_fault.log
+	grep '^wrapper-range' $(VIEWS_DIR)/base/logs/wrapper_range_fault.log | tail -4
+	@echo "wrapper-range-fault: the optimism at $(WRAPPER_RANGE_FAULT) was found"
 
 # Gather the hand-off
 handoff: $(addprefix handoff-,$(VIEWS_REVISIONS))

@@ -176,3 +176,31 @@ grade-grid-trial: grade/grid_trial.tcl grade/grid_sources.py grade/grid.tcl
 		$(PNR) $(PNR_FLAGS) grade/grid_trial.tcl > $(GRADE_DIR)/grid_trial/trial.log 2>&1 \
 		|| { tail -20 $(GRADE_DIR)/grid_trial/trial.log; exit 1; }
 	python3 grade/grid_map.py $(GRADE_DIR)/grid_trial
+
+# Views of the grade
+# They are built by the rules of the released views, in a folder of their
+# own and from the grade's constraints. Their margin step also counts the
+# corners of the drive and load range that the integration notes state, so
+# the delivered models stay pessimistic over that range.
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_RANGE_DRIVERS := HB1xp67_ASAP7_75t_R BUFx12f_ASAP7_75t_L
+GRADE_RANGE_LOADS := 1 64
+GRADE_VIEWS_MAKE = $(GRADE_MAKE) VIEWS_DIR=$(GRADE_VIEWS_DIR) HANDOFF_DIR=$(GRADE_DIR)/handoff \
+	VIEWS_REVISIONS=grade VIEWS_SDC_SOURCE=constraints/$(TOP)_1ghz.sdc \
+	VIEWS_MODE_SDC_DIR=$(GRADE_VIEWS_DIR)/sdc/modes VIEWS_RANGE_grade=1 \
+	WRAPPER_RANGE_DRIVERS="$(GRADE_RANGE_DRIVERS)" WRAPPER_RANGE_LOADS="$(GRADE_RANGE_LOADS)"
+
+.PHONY: grade-views grade-views-sdc grade-handoff
+grade-views-sdc: $(GRADE_VIEWS_DIR)/sdc/modes/func.sdc $(GRADE_VIEWS_DIR)/sdc/modes/shift.sdc
+
+# Self-contained constraints of each mode
+$(GRADE_VIEWS_DIR)/sdc/modes/%.sdc: constraints/$(TOP)_1ghz.sdc
+	mkdir -p $(@D)
+	{ echo "set ::sdc_mode $*"; cat $<; } > $@
+
+grade-views: grade-views-sdc
+	$(GRADE_VIEWS_MAKE) views check-views wrapper-timing wrapper-range
+
+# Hand-off of the grade, after its whole sign-off run
+grade-handoff: grade-views
+	$(GRADE_VIEWS_MAKE) handoff

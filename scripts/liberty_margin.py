@@ -177,9 +177,16 @@ def write_model(lines, shifts):
 
 # Shifts
 
+def case_name(path, home):
+    """Name of a wrapper run, with its folder when that is not the first run's."""
+    path = Path(path)
+    return path.stem if path.parent == home else f"{path.parent.name}/{path.stem}"
+
+
 def needed_shifts(pins, flats, raws, margin):
     """{(pin, arc): shift in ps}, and the rows of the shift table."""
     shifts, rows, problems = {}, [], []
+    home = Path(flats[0][0]).parent
     ports = {name for name, (_, clock, _) in pins.items() if not clock}
     for label, results in [("flat", flats), ("raw model", raws)]:
         for path, slacks in results:
@@ -215,7 +222,7 @@ def needed_shifts(pins, flats, raws, margin):
                 continue
             shift = math.ceil(worst[0] * 100 - 1e-6) / 100
             shifts[(port, arc)] = shift
-            rows.append((port, direction, check, arc, shift, Path(worst[1]).stem, worst[2], worst[3]))
+            rows.append((port, direction, check, arc, shift, case_name(worst[1], home), worst[2], worst[3]))
     return shifts, rows, problems
 
 
@@ -271,6 +278,10 @@ def main():
         f"   the flat layout in the wrapper timing was moved to {args.margin:g} ps on its",
         "   pessimistic side, at every corner and mode. */",
     ]
+    points = sorted({Path(path).parent.name for path in args.flat} - {Path(args.flat[0]).parent.name})
+    if points:
+        header[-1] = header[-1].replace(" */", "")
+        header += [f"   Also counted at the drive and load points {', '.join(points)}. */"]
     text = "\n".join(header + write_model(lines, shifts)) + "\n"
     if len(text.splitlines()) != len(lines) + len(header):
         fail("the written model lost lines")

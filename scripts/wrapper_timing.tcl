@@ -9,7 +9,43 @@ set_thread_count $::env(FLOW_THREADS)
 
 source $::env(FLOW_DIR)/views_libs.tcl
 set tag "$corner $mode $view"
+set driver [expr {[info exists ::env(WRAPPER_DRIVER)] ? $::env(WRAPPER_DRIVER) : ""}]
+set load [expr {[info exists ::env(WRAPPER_LOAD)] ? $::env(WRAPPER_LOAD) : ""}]
+if {$driver ne ""} {
+    append tag " from $driver"
+}
+if {$load ne ""} {
+    append tag " into $load fF"
+}
 puts "wrapper-timing: $tag started"
+
+# Replace the driver and load of the constraints
+# The driver's output pin is taken from its library, and both settings
+# cover the same ports as in the constraints, the clock input included.
+proc set_range_point {} {
+    global driver load tag
+    if {$driver ne ""} {
+        set outputs {}
+        foreach lib_pin [get_lib_pins -quiet $driver/*] {
+            if {[get_property $lib_pin direction] eq "output"} {
+                lappend outputs [get_property $lib_pin name]
+            }
+        }
+        if {[llength $outputs] != 1} {
+            error "no library cell $driver with exactly one output pin"
+        }
+        set pin [lindex $outputs 0]
+        set_driving_cell -lib_cell $driver -pin $pin [all_inputs]
+        puts "wrapper-timing: $tag drives [llength [all_inputs]] inputs from pin $pin"
+    }
+    if {$load ne ""} {
+        if {![string is double -strict $load] || $load < 0} {
+            error "WRAPPER_LOAD must be a capacitance in fF, not '$load'"
+        }
+        set_load $load [all_outputs]
+        puts "wrapper-timing: $tag loads [llength [all_outputs]] outputs"
+    }
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 
@@ -28,6 +64,7 @@ if {$view eq "flat"} {
     set ::clock_tree_built 1
     read_sdc $::env(WRAPPER_SDC_DIR)/$mode.sdc
     set_propagated_clock [all_clocks]
+    set_range_point
 } else {
     read_lef $::env(WRAPPER_LEF)
     read_liberty $::env(WRAPPER_LIB)
@@ -71,6 +108,7 @@ if {$view eq "flat"} {
 
     # Read the mode with an ideal clock at the wrapper port
     read_sdc $::env(WRAPPER_SDC_DIR)/$mode.sdc
+    set_range_point
 
     # Read the insertion delay of the block from its model
     set file [open $::env(WRAPPER_LIB)]
