@@ -22,7 +22,7 @@ SRAM_MODELS := $(sort $(wildcard rtl/sram_models/*.v))
 SDC_FILES ?= constraints/$(TOP).sdc constraints/func.sdc constraints/shift.sdc
 # Constraints that synthesis reads, and the one file that the flow reads
 SYNTH_FUNC_SDC ?= constraints/func.sdc
-FLOW_SDC_SOURCE ?= constraints/$(TOP).sdc
+SDC_FLOW_SOURCE ?= constraints/$(TOP).sdc
 
 include tools/tools.mk
 
@@ -111,10 +111,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 # The flow reads one self-contained copy of the constraints, with scan_en left free.
 $(SYNTH_DIR)/sdc.sha: FORCE
-	$(call stamp_inputs,,$(FLOW_SDC_SOURCE))
+	$(call stamp_inputs,,$(SDC_FLOW_SOURCE))
 
 $(SYNTH_SDC): $(SYNTH_DIR)/sdc.sha
-	{ echo "set ::sdc_mode flow"; cat $(FLOW_SDC_SOURCE); } > $@.new
+	{ echo "set ::sdc_mode flow"; cat $(SDC_FLOW_SOURCE); } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; touch -r $@ $<; else mv $@.new $@; fi
 
 # Equivalence
