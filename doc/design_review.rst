@@ -237,3 +237,125 @@ found it and what covers it now.
        ``make signoff``, and an undecided point fails.
      - ``make equiv-routed-fault`` turns one NAND2 into an AND2 and the
        proof fails (``runs/013_level_pause_eco.rst``).
+   * - G-1
+     - With the spare groups placed before the clock tree, the floorplan
+       check counted the 98 spare flops among the scan flops and failed
+       with 17,429 of 17,527 chained.
+     - low
+     - The check counts spare flops apart and fails if one of them is on
+       a chain.
+     - ``make grade-check-flow-check`` (17,429 of 17,429 chained, 98 spare
+       flops on none); ``make grade-check-flow-check-spare-fault`` gives a
+       chained flop a spare's name and the check fails
+       (``runs/016_speed_grade_1ghz.rst``).
+   * - G-2
+     - The drop of the base was highest on the M4 supply pins of the
+       south-edge macros, fed through M5 macro straps into M6 and reaching
+       M8 only at M7 straps 21.6 um apart. Scaled by the 11% of extra power
+       at 1 GHz, the base's 2.75% on VSS would reach about 3.05%, an
+       estimate that was not run.
+     - medium
+     - The grade adds an M7 strap between each pair of the base's and
+       doubles the M5 macro straps, below M8 only.
+     - ``make grade-grid-trial`` (worst drop -31% on VDD and -17% on VSS
+       in the flow's analysis) and sign-off's ir check on the grade (2.46%
+       on VDD, 1.65% on VSS).
+   * - G-3
+     - The integration notes quoted up to 12.8 ps of optimism of the views
+       under a weak driver and 16 fF loads, a trial on the 1.0 base models.
+       The 1.1 views stay at or below flat from ``BUFx2_ASAP7_75t_R`` to
+       ``BUFx8_ASAP7_75t_L`` into 1 to 64 fF, but the base reads up to
+       5.30 ps optimistic with ``HB1xp67_ASAP7_75t_R`` drivers and the
+       final 0.16 ps on ``rst_n`` with ``BUFx12f_ASAP7_75t_L``.
+     - medium
+     - ``make wrapper-range`` times the delivered models at the corners of
+       a stated range; the integration notes give the 1.1 range, and the
+       grade's margin step counts the corners of its own wider range.
+     - ``make wrapper-range`` on the 1.1 views and ``make grade-views`` on
+       the grade's; ``make wrapper-range-fault`` at
+       ``HB1xp67_ASAP7_75t_R`` with 16 fF must fail, and does.
+   * - G-4
+     - A make setting named with the ``FLOW_`` prefix entered every stage
+       stamp, so both 1.1 layouts were rebuilt once in the working build.
+     - low
+     - The setting is named ``SDC_FLOW_SOURCE``; settings that must not
+       touch the released stamps avoid the stage prefixes.
+     - ``make released-check``, which found the rebuilt netlists and DEFs
+       equal to the release run's.
+
+Review of the 1 GHz grade's plan
+--------------------------------
+
+The plan of the 1 GHz speed grade of the base revision was reviewed before
+work on it started. The five findings below are fixed in the grade's build
+(``grade/``) and each has the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-01
+     - A faster adder or a pipeline stage edited into ``rtl/`` would change
+       the input of both 1.1 layouts (the base is ``rtl/`` with the LF-3 fix
+       taken out, the final is ``rtl/`` with the third-candidate patch), so
+       they would no longer rebuild as released, and the 1,111 ps period of
+       the constraints feeds the base's synthesis too.
+     - high
+     - ``rtl/``, the released constraints and the flow's stage scripts stay
+       as they are. The grade builds a copy of ``rtl/`` with its own patch
+       (``grade/speed_1ghz.patch``, none was needed), its own design file
+       (``designs/grade_1ghz.json``, 1.000 ns) and its own constraints
+       (``constraints/brocket_rdoq_1ghz.sdc``). Its stage scripts are named
+       by settings outside the stamps, so no released stamp changed.
+     - ``make released-check`` in ``make signoff`` compares the rebuilt
+       1.1 netlists and DEFs with the hashes of the release run
+       (``runs/release_1_1.sha256``); ``make released-check-fault`` changes
+       one DEF line and fails. The grade's RTL copy equals ``rtl/``
+       (``runs/016_speed_grade_1ghz.rst``).
+   * - SG-02
+     - A new strap pitch or width on M8 or M9 would break the drop-in: the
+       chip's bump pads land on the base's M9 straps, the feed points lie on
+       them, and the view check compares the supply pins.
+     - high
+     - The grade's grid (``grade/grid.tcl``) keeps M8, M9, their cuts, the
+       M9 pins and the feed points, and adds an M7 strap between each pair
+       of the base's and doubles the M5 straps over the macros.
+     - ``make grade-compare``: die, core, rows, macros, taps, pins, pin
+       order and every grid line on M8 and M9 with the cuts between them
+       equal the released base's; M1 to M7 and the cuts from M7 to M8 may
+       differ. ``make grade-compare-fault`` moves one M8 strap and fails.
+   * - SG-03
+     - The port-budget arithmetic quoted only the 440 ps buses. The cost bus
+       keeps 610 ps outside, so 390 ps are left inside (357 ps after the
+       uncertainty), and its worst port path had about +112 ps at 1.111 ns.
+     - high
+     - Budgets per bus: 560 ps on the coefficient and level buses, 390 ps
+       on the cost bus, with ``cost_ready`` and ``cost_valid`` judged
+       against 390 ps.
+     - The port classes of the trial report (``grade/trial_report.tcl``):
+       ``cost_ready`` has +36.7 ps and ``cost_valid`` +136.3 ps on the
+       routed grade by the flow's timer; sign-off's port items.
+   * - SG-04
+     - The fallback listed a missed period as pending and still asked for
+       ``--release`` on all three configurations, which a listed slack item
+       fails.
+     - high
+     - If 1.000 ns were missed after three attempts, the grade would run
+       without ``--release`` (SIGNOFF OPEN with its rows listed) and release
+       1.2 would carry no 1 GHz grade. The grade met 1.000 ns at the first
+       attempt, so the fallback was not used.
+     - ``GRADE_SIGNOFF_FLAGS`` in ``make signoff``, and the verdicts of the
+       release run.
+   * - SG-05
+     - The locked macro powers were the specification's at 900 MHz; at
+       1 GHz access power rises by 11%, about 1.5 mW over 9 macros, on the
+       hot spot at lane 2's rate table, so the drop was under-counted.
+     - medium
+     - The grade's locked limits count 3.333, 0.889 and 0.667 mW per macro,
+       and the drop limit stays 3%.
+     - Sign-off's ir check on the grade.

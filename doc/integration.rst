@@ -423,6 +423,55 @@ the pin shapes and layers, the pin order and the power grid, and ``make
 final-compare`` found every one of them identical on the two routed layouts
 (1,814 rows, 9 macros, 5,245 taps, 220 pins).
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is the base revision with the level-bus pause fixed
+(``rtl/``), built for a 1.000 ns clock as the configuration
+``signoff/brocket_rdoq_1ghz.toml``. It drops into the base's slot: the
+outline, the rows, the macros, the taps, the pin shapes and layers, the pin
+order, the M9 supply pins and every grid line on M8 and M9 are those of
+the released base, and ``make grade-compare`` found them equal line for
+line. Its function is the base's, with three lanes; the final revision's
+third candidate is not part of the grade. What differs for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base (1.1)
+     - 1 GHz grade
+   * - functional clock
+     - 1.111 ns
+     - 1.000 ns
+   * - port budgets inside the block
+     - 671 ps (coefficient and level), 501 ps (cost)
+     - 560 ps (coefficient and level), 390 ps (cost); the outside keeps
+       440 and 610 ps as before
+   * - mean clock arrival at the registers, SS
+     - 264.1 ps
+     - 265.1 ps, skew 26 ps
+   * - workload power at TT
+     - 68.0 mW
+     - 75.9 mW, of which 47.2 mW in the macros
+   * - worst static drop
+     - 2.75% (19.3 mV, ``VSS``)
+     - 2.46% (17.2 mV, ``VDD``), ``VSS`` 1.65% (11.6 mV)
+   * - grid below M8
+     - M7 straps every 21.6 um, M5 every 2.7 um over the macros
+     - M7 straps every 10.8 um, M5 every 1.35 um over the macros
+   * - spare flops
+     - 64 of 66 clock leaves behind a lane clock gate
+     - all 98 clocked from ungated leaves
+   * - views
+     - ``build/views/base``
+     - ``build/grade/views/grade`` (``make grade-views``)
+
+The drop is measured with the same bump feed points as the base's, and the
+macro powers scaled to 1 GHz (3.333, 0.889 and 0.667 mW). The grade's figures
+come from its whole sign-off run in ``runs/016_speed_grade_1ghz.rst``.
+
 Spare cells
 -----------
 
@@ -640,13 +689,29 @@ closest port of each bus and check lies 2.0 to 7.6 ps below it in the base
 and 2.0 to 5.8 ps in the final, and the raw models read the ``rst_n`` bound
 223.6 and 219.1 ps above it.
 
-The margin holds for the driver and load of the constraints
-(``BUFx2_ASAP7_75t_L`` and 4 fF). In a trial with ``HB1xp67_ASAP7_75t_R``
-driving every input and 16 fF on every output, the delivered base models
-read up to 5.4 ps more slack than the flat layout on inputs and 12.8 ps on
-the setup of ``scan_out`` at SS, and up to 4.7 ps at FF. If your drivers are
-weaker or your loads heavier, keep that margin at the top or time the ports
-flat, with the block's netlist and SPEF.
+The margin of the 1.1 views is set at the driver and load of the
+constraints (``BUFx2_ASAP7_75t_L`` and 4 fF). ``make wrapper-range`` times
+them again at the corners of a drive and load range, with one driver on
+every input and one load on every output. They stay at or below flat
+timing on every port check from ``BUFx2_ASAP7_75t_R`` to
+``BUFx8_ASAP7_75t_L`` into 1 to 64 fF: the closest check lies 1.28 ps
+below flat in the base and 0.24 ps in the final. Outside that range they
+can read optimistic. With ``HB1xp67_ASAP7_75t_R`` on every input the
+base's input setup and hold read up to 5.30 ps above flat, and with
+``BUFx12f_ASAP7_75t_L`` the final's ``rst_n`` bound reads 0.16 ps above it
+at FF. If your drivers lie outside that range, keep that margin at the top
+or time the ports flat, with the block's netlist and SPEF. The earlier
+trial on the 1.0 base models, up to 12.8 ps optimistic on ``scan_out``
+with 16 fF loads, does not hold for the 1.1 views, whose outputs stay
+below flat up to 64 fF.
+
+The grade's margin step counts the corners of a wider range as well,
+``HB1xp67_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_L`` into 1 to 64 fF, so
+every port check of its delivered models lies at least 2.00 ps below flat
+at all four corners (``build/grade/views/grade/wrapper_range/summary.txt``).
+That margin costs pessimism at the constraints' own point: there the
+grade's input checks lie up to 8.8 ps below flat. Points inside the range
+were not timed, and the range's corners were checked only by the wrapper.
 
 ``rst_n`` has no hold check in the models, and none in the flat timing
 either, whose constraints declare hold from ``rst_n`` false because the

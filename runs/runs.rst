@@ -255,3 +255,25 @@ blank cell was not recorded by that run.
      - 12,325 (routed)
      - 32,610
      - ``014_release_1_1.rst``
+   * - 1 GHz grade, trial at placement from unchanged RTL
+     - placement
+     - -21.8
+     - -26.7
+     -
+     -
+     -
+     - 61,534 (placed)
+     - 11,118 (placed)
+     - 32,610
+     - ``016_speed_grade_1ghz.rst``
+   * - 1 GHz grade, whole sign-off with ``--record``
+     - GDS, sign-off PASS
+     - +23.8 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 69,341 (placed)
+     - 12,097 (routed)
+     - 32,610
+     - ``016_speed_grade_1ghz.rst``

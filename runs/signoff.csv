@@ -27,3 +27,17 @@ brocket_rdoq-final,setup_slack_ns,0.026205
 brocket_rdoq-final,synth_cells,58366
 brocket_rdoq-final,timed_endpoints,74218
 brocket_rdoq-final,wire_length_um,406715
+brocket_rdoq_1ghz,bench_lane_throughput,1
+brocket_rdoq_1ghz,cell_area_um2,12097.4
+brocket_rdoq_1ghz,core_area_um2,32609.7
+brocket_rdoq_1ghz,die_area_um2,32609.7
+brocket_rdoq_1ghz,excepted_endpoints,4
+brocket_rdoq_1ghz,exceptions,4
+brocket_rdoq_1ghz,hold_slack_ns,0.007388
+brocket_rdoq_1ghz,max_delays_ns,1
+brocket_rdoq_1ghz,period_ns,1
+brocket_rdoq_1ghz,power_mw,75.9017
+brocket_rdoq_1ghz,setup_slack_ns,0.023787
+brocket_rdoq_1ghz,synth_cells,57445
+brocket_rdoq_1ghz,timed_endpoints,73558
+brocket_rdoq_1ghz,wire_length_um,393079
