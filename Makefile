@@ -258,12 +258,13 @@ ci-final: final-rtl
 	@echo "== sign-off of the final revision's design and bench"
 	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) --only lock,design,bench --out build/signoff/ci_final
 
-# The grade's design and bench run on its copy of the RTL, and its
-# placement, with the spare groups in, is reported by path class.
+# The grade's design and bench run on its copy of the RTL, and it is
+# synthesized. Its placement needs the routed base's frame, so the grade's
+# layout, report and own checks run in make signoff only.
 ci-grade: grade-rtl
 	@echo "== sign-off of the 1 GHz grade's design and bench"
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade
-	$(MAKE) grade-report
+	$(MAKE) grade-synth
 	$(MAKE) spare-clocks-selftest
 
 ci: signoff-design
