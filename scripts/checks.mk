@@ -119,3 +119,16 @@ spare-distance-fault: $(FINAL_DEF_VIEW)
 	! python3 scripts/spare_distance.py $< --max-um 10 | tee $(CHECKS_DIR)/spare_distance_fault/check.log
 	grep -q 'spare_distance: FAIL' $(CHECKS_DIR)/spare_distance_fault/check.log
 	@echo "spare-distance-fault: the far cell was found"
+
+# Rename one chained scan flop of the placed DEF to a spare's name in a
+# copy and expect the floorplan check to find a spare flop on a chain
+SPARE_CHAIN_FAULT_DIR ?= $(CHECKS_DIR)/flow_check_spare_fault
+.PHONY: flow-check-spare-fault
+flow-check-spare-fault: $(FLOW_RESULTS)/3_place.def
+	@echo "== floorplan check with a spare flop on a chain"
+	mkdir -p $(SPARE_CHAIN_FAULT_DIR)
+	python3 tests/cases/rename_chained_flop.py $< $(SPARE_CHAIN_FAULT_DIR)/3_place.def
+	! FLOW_CHECK_DEF=$(SPARE_CHAIN_FAULT_DIR)/3_place.def $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+		| tee $(SPARE_CHAIN_FAULT_DIR)/check.log
+	grep -Eq '^FAIL  [0-9]+ spare flops, 1 of them on a chain' $(SPARE_CHAIN_FAULT_DIR)/check.log
+	@echo "flow-check-spare-fault: the chained spare flop was found"
