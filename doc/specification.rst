@@ -976,3 +976,40 @@ same 40% budgets, so that no path is left unconstrained.
 ``rst_n`` is asynchronous at its pin. Its path to the first synchronizer
 flop is bounded by a maximum delay of one ``func`` period, with no hold
 check.
+
+1 GHz grade
+-----------
+
+A faster product bin takes the base revision with the level-bus fix at
+1.000 ns in ``func``, as a drop-in for the base's slot. Everything above
+holds for the grade but these items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - period, ``func``
+     - 1,000 ps at SS, 0.63 V, 100 C
+   * - port budgets outside the block
+     - unchanged in absolute terms (440, 440 and 610 ps), since the
+       neighbours' delays do not shrink with the clock, so the block keeps
+       560 ps on the coefficient and level buses and 390 ps on the cost bus
+   * - macro powers counted for the static drop
+     - 3.333, 0.889 and 0.667 mW (``fakeram_256x128``,
+       ``fakeram7_128x64``, ``fakeregfile_64x64``), the 900 MHz figures
+       scaled by 1.111
+   * - outline, pins, pin order, M8, M9 and supply pins
+     - those of the released base; the grid below M8 may differ
+   * - spare flops
+     - clocked from ungated clock, so placed before the clock tree
+   * - function
+     - the base's with three lanes; the final revision's third candidate
+       is not part of the grade
+
+The grade's RTL is ``rtl/`` with a patch of its own where the timing needs
+one, on a copy, so the released revisions keep their inputs. An RTL change
+keeps the ACS at one cycle per coefficient and is proved equal to
+``rtl/`` where the latency is unchanged. The grade met 1.000 ns without
+one.

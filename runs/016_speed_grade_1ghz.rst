@@ -228,6 +228,35 @@ are equal line for line. M1 to M7 and the cuts from M7 up to M8 may differ.
 With one M8 strap moved by one unit the compare fails
 (``make grade-compare-fault``).
 
+Own checks
+----------
+
+``make grade-checks`` ran every own check on the routed grade, and each
+passed: four-state reset (``XPROP PASS``, 340 level beats and 5 cost
+words, no unknown control output), SLVT share 7.3%, floorplan and scan
+(16 chains of 1,089 to 1,090 flops, 98 spare flops on none), scan shift of
+all 16 chains, the proof of the routed netlist against the grade's
+synthesized netlist (39,098 compare points, registers paired) and against
+its RTL (1,188 points), spare-flop clocks, spare reach and the frame
+compare. The clock report failed in that run only because a second make,
+started by hand beside it, rewrote the same frame stamp (``mv: cannot stat
+frame.sha.new``); run alone it passed at every corner and mode, with no
+unclocked pin, insertion 230.1 to 324.8 ps and worst clock slew 83.5 ps
+at SS. The fault targets ``grade-check-flow-check-spare-fault``,
+``grade-check-spare-distance-fault``, ``grade-compare-fault``,
+``spare-clocks-fault`` and ``spare-clocks-selftest`` failed their bad
+inputs as they must.
+
+Views
+-----
+
+``make grade-views`` built the grade's views from its own constraints:
+``check-views`` passed (222 pins against the DEF, corner order on 1,896
+delay tables, SS at least 1.81 ps over TT and TT at least 0.78 ps over
+FF), the wrapper timing passed, and at the four corners of the range
+``HB1xp67_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_L`` into 1 to 64 fF every
+port check of the delivered models lies 2.00 ps or more below flat.
+
 Figures
 -------
 
