@@ -277,3 +277,14 @@ blank cell was not recorded by that run.
      - 12,097 (routed)
      - 32,610
      - ``016_speed_grade_1ghz.rst``
+   * - release run of 1.2 from a fresh clone, grade
+     - whole sign-off, release bars, PASS
+     - +23.8 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 69,341 (placed)
+     - 12,097 (routed)
+     - 32,610
+     - ``017_release_1_2.rst``
