@@ -304,3 +304,4 @@ include scripts/equiv.mk
 include eco/eco.mk
 include flow/views.mk
 include grade/grade.mk
+include four_lane/four_lane.mk
