@@ -121,6 +121,17 @@ class "group decision" -to [lane_cells {u_group_decision\..*}]
 class "buffer control" -to [lane_cells {u_buffer_ctrl\..*}]
 class "rate context" -to [lane_cells {u_rate_ctx\..*}]
 
+# Distributor and level merge, lane by lane
+# These cross the lane columns to the west strip, so the far lanes show
+# what the channels cost.
+set distributor [get_cells -regexp {u_tu_distributor\..*}]
+set merge [get_cells -regexp {u_level_merge\..*}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_registers [get_cells -quiet -regexp ".*gen_lane.$lane.\\.u_lane\\..*"]
+    class "distributor to lane $lane" -from $distributor -to $lane_registers
+    class "lane $lane to level merge" -from $lane_registers -to $merge
+}
+
 # Ports, each bus against its own budget
 # The SDC gives the outside its share as input or output delay, so the
 # slack of a port path is its margin against the block's own share:
