@@ -199,15 +199,21 @@ SIGNOFF_FLAGS ?=
 
 # The 1 GHz grade is judged by its own configuration, with flags of its own.
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# The four-lane derivative is not released, so it is judged without the
+# release bars, and its open items stand in the pending list.
+FOUR_SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory synth-fixed
 	$(MAKE) --no-print-directory final-layout
 	$(MAKE) --no-print-directory final-synth-fixed
 	$(MAKE) --no-print-directory grade-layout
-	@echo "== sign-off of both revisions and the 1 GHz grade"
+	$(MAKE) --no-print-directory four-lane-layout
+	@echo "== sign-off of both revisions, the 1 GHz grade and the four-lane derivative"
 	@failed=""; \
-	$(MAKE) --no-print-directory released-check || failed="$$failed released-check"; \
+	for check in released-check released-grade-check released-gds-check; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -219,8 +225,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory final-compare || failed="$$failed final-compare"; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || failed="$$failed signoff-grade"; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	$(SIGNOFF) run $(FOUR_CONFIG) $(FOUR_SIGNOFF_FLAGS) || failed="$$failed signoff-four-lane"; \
+	$(MAKE) --no-print-directory four-lane-checks || failed="$$failed four-lane-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command passed on all three configurations and every own check ran without a failure"
+	echo "signoff: the command passed or stayed open on its pending rows on all four configurations, and every own check ran without a failure"
 
 # Released layouts
 # The 1.1 netlists and DEFs must rebuild byte for byte from a fresh clone.
@@ -274,6 +282,7 @@ ci: signoff-design
 	$(MAKE) early
 	$(MAKE) flow-check
 	$(MAKE) ci-grade
+	$(MAKE) ci-four-lane
 	@echo "ci: every step passed"
 
 # Four-state check of the control outputs after reset
@@ -299,6 +308,9 @@ include scripts/checks.mk
 
 # Proof of the routed netlist
 include scripts/equiv.mk
+
+# Pin order of a layout, and drop maps
+include scripts/pins.mk
 
 # Final RTL drop
 include eco/eco.mk

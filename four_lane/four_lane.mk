@@ -103,11 +103,11 @@ four-lane-bumps:
 # Own checks of the derivative's layout, in folders of their own
 # The routed netlist is proved against the derivative's synthesized netlist
 # and its RTL copy, with LANES = 4 given to the reference.
-FOUR_CHECK_MAKE = $(FOUR_MAKE) CHECKS_DIR=$(FOUR_DIR)/checks XPROP_DIR=$(FOUR_DIR)/xprop \
+FOUR_CHECK_MAKE = $(FOUR_MAKE) CHECKS_DIR=$(FOUR_DIR)/checks XPROP_DIR=$(FOUR_DIR)/xprop PINS_DIR=$(FOUR_DIR)/pins \
 	EQUIV_DIR=$(FOUR_DIR)/equiv ROUTED_GOLDEN=$(FOUR_SYNTH_DIR)/$(TOP).v \
 	ROUTED_RTL_HINTS=$(FOUR_SYNTH_DIR)/run/hints
 FOUR_OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report equiv-routed equiv-routed-rtl spare-clocks \
-	spare-distance
+	spare-distance pin-order
 
 .PHONY: four-lane-xprop four-lane-checks
 
@@ -139,3 +139,29 @@ channel-report: four_lane/channel_report.tcl
 	FLOW_FROM=$(CHANNEL_STAGE) $(PNR) $(PNR_FLAGS) four_lane/channel_report.tcl > $(FLOW_REPORTS)/channels.log 2>&1 \
 		|| { tail -20 $(FLOW_REPORTS)/channels.log; exit 1; }
 	grep '^channel' $(FLOW_REPORTS)/channels.log
+
+# Early sign-off of the derivative's placement
+.PHONY: four-lane-early ci-four-lane
+four-lane-early: four-lane-place
+	@echo "== early sign-off of the derivative's placement"
+	$(SIGNOFF) run $(FOUR_CONFIG) --early $(FOUR_FLOW_DIR)/3_place.def --out build/signoff/four_lane_early
+
+# Continuous integration of the derivative
+# Its design and bench run on the RTL copy at four lanes; it is synthesized
+# and placed, and its placement gets the early sign-off and the floorplan
+# check. Routing, the whole sign-off run and the own checks on the routed
+# layout run in make signoff only.
+ci-four-lane: four-lane-rtl
+	@echo "== sign-off of the derivative's design and bench"
+	$(SIGNOFF) run $(FOUR_CONFIG) --only lock,design,bench --out build/signoff/ci_four_lane
+	$(MAKE) --no-print-directory four-lane-early
+	$(FOUR_CHECK_MAKE) flow-check
+
+# Drop map of the derivative's last whole sign-off run
+# The box is the east 36 um, lane 3's macros, which no VSS bump column
+# reaches.
+FOUR_DROP_BOX ?= 140.256 0 176.256 246.240
+.PHONY: four-lane-drop-map
+four-lane-drop-map:
+	$(FOUR_CHECK_MAKE) drop-map DROP_MAP_IR=build/signoff/$(TOP)_4lane/ir DROP_MAP_SOURCES=signoff/bump_sources_4lane.toml \
+		DROP_MAP_BOX="$(FOUR_DROP_BOX)" DROP_MAP_OUT=$(FOUR_DIR)/pins/drop_map.png
