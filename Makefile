@@ -143,16 +143,23 @@ build/equiv/place/pass: build/equiv/place/inputs.sha build/equiv/synth/pass $(PL
 	touch $@
 
 # Bench in Verilator
-BENCH_DIR := build/bench
-BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+# A derivative runs the bench with its own design file, folder, RTL copy and
+# defines in a sub-make.
+BENCH_DESIGN ?= design.json
+BENCH_DIR ?= build/bench
+BENCH_RTL_FILES ?= $(RTL_FILES)
+BENCH_DEFINES ?=
+BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_JOBS ?= 4
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FLAGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal --output-split 20000 \
 	--output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1"
+BENCH_BUILD_FLAGS = $(strip $(BENCH_FLAGS) $(addprefix +define+,$(BENCH_DEFINES)))
 
 .PHONY: bench
 bench: $(BENCH_BIN)
-	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+	    $(BENCH_DESIGN) \
 	| { failed=0; passed=0; \
 	    while read -r args; do \
 	        name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -169,13 +176,13 @@ bench: $(BENCH_BIN)
 	    [ $$failed -eq 0 ]; }
 
 $(BENCH_DIR)/inputs.sha: FORCE
-	$(call stamp_inputs,$(BENCH_TOP) $(BENCH_FLAGS) $(shell verilator --version),$(BENCH_FILES) $(RTL_FILES) $(SRAM_MODELS))
+	$(call stamp_inputs,$(BENCH_TOP) $(BENCH_BUILD_FLAGS) $(shell verilator --version),$(BENCH_FILES) $(BENCH_RTL_FILES) $(SRAM_MODELS))
 
 $(BENCH_BIN): $(BENCH_DIR)/inputs.sha
 	@echo "== building the bench"
 	rm -rf $(BENCH_DIR)/obj
-	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) \
-		--Mdir $(BENCH_DIR)/obj -v $(BENCH_CELLS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	verilator $(BENCH_BUILD_FLAGS) --top-module $(BENCH_TOP) \
+		--Mdir $(BENCH_DIR)/obj -v $(BENCH_CELLS) $(SRAM_MODELS) $(BENCH_RTL_FILES) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # Sign-off
@@ -257,6 +264,9 @@ released-check-fault:
 		> build/released_fault/hashes.txt
 	! sha256sum --strict -c build/released_fault/hashes.txt
 	@echo "released-check-fault: the changed DEF was found"
+
+# Released GDS digests and the grade's hashes
+include scripts/released.mk
 
 # Continuous integration
 ci-place: $(PLACED_DEF) $(PLACED_NETLIST)

@@ -1,0 +1,83 @@
+# Released GDS and the grade's netlists
+
+# The released GDS files carry dates, so each rebuilt GDS is compared with a
+# digest of its shapes by layer. The digests and the grade's hashes are
+# written from the build folder of a release run, given as RELEASED_BUILD,
+# and name their files as build/... so that the checks run in any clone.
+RELEASED_BUILD ?= build
+RELEASED_GDS_DIR ?= build/released_gds
+GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py
+
+# Layouts as digest name and GDS path below the build folder
+RELEASED_GDS := release_1_1_base:flow/8_eco.gds release_1_1_final:final/flow/8_eco.gds \
+	release_1_2_grade:grade/flow/6_final.gds
+
+RELEASED_GRADE_HASHES := runs/release_1_2.sha256
+RELEASED_GRADE_FILES := grade/synth/$(TOP).v grade/flow/6_final.v grade/flow/6_final.def
+
+.PHONY: released-gds-record released-gds-check released-gds-check-fault \
+	released-grade-record released-grade-check released-grade-check-fault
+
+# Digests of the released GDS
+released-gds-record:
+	@for entry in $(RELEASED_GDS); do \
+	    name=$${entry%%:*}; gds=$${entry#*:}; \
+	    echo "== digest of $(RELEASED_BUILD)/$$gds"; \
+	    $(GDS_DIGEST) $(RELEASED_BUILD)/$$gds --label build/$$gds --output runs/$${name}_gds.digest; \
+	done
+
+released-gds-check:
+	@mkdir -p $(RELEASED_GDS_DIR)
+	@failed=""; \
+	for entry in $(RELEASED_GDS); do \
+	    name=$${entry%%:*}; gds=$${entry#*:}; \
+	    echo "== rebuilt build/$$gds against runs/$${name}_gds.digest"; \
+	    $(GDS_DIGEST) build/$$gds --check runs/$${name}_gds.digest \
+	        --output $(RELEASED_GDS_DIR)/$$name.digest || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "released-gds-check: failed:$$failed"; exit 1; fi; \
+	echo "released-gds-check: every rebuilt GDS equals its released digest"
+
+# Move the first shape of the top cell on one layer by one database unit
+RELEASED_GDS_FAULT_LAYER ?= 20/0
+RELEASED_GDS_MOVE = import sys, klayout.db as db; \
+	layout = db.Layout(); layout.read(sys.argv[1]); \
+	layer, datatype = map(int, sys.argv[3].split("/")); \
+	shape = next(layout.top_cell().shapes(layout.find_layer(layer, datatype)).each()); \
+	print(f"moving {shape} on {sys.argv[3]} by 1 dbu"); \
+	shape.transform(db.Trans(1, 0)); layout.write(sys.argv[2])
+
+# Move one shape in a copy of the base GDS and expect the check to fail on
+# that layer alone
+released-gds-check-fault:
+	@echo "== released GDS check with one shape moved on $(RELEASED_GDS_FAULT_LAYER)"
+	mkdir -p $(RELEASED_GDS_DIR)/fault
+	$(KLAYOUT_PYTHON) -c '$(RELEASED_GDS_MOVE)' build/flow/8_eco.gds $(RELEASED_GDS_DIR)/fault/8_eco.gds \
+		$(RELEASED_GDS_FAULT_LAYER)
+	! $(GDS_DIGEST) $(RELEASED_GDS_DIR)/fault/8_eco.gds --check runs/release_1_1_base_gds.digest \
+		| tee $(RELEASED_GDS_DIR)/fault/check.log
+	grep '^FAIL  $(RELEASED_GDS_FAULT_LAYER):' $(RELEASED_GDS_DIR)/fault/check.log
+	[ "$$(grep -c '^FAIL  ' $(RELEASED_GDS_DIR)/fault/check.log)" -eq 1 ]
+	@echo "released-gds-check-fault: the moved shape was found on $(RELEASED_GDS_FAULT_LAYER)"
+
+# Hashes of the grade's netlists and DEF
+released-grade-record:
+	{ echo "# sha256 of the release 1.2 grade's netlists and DEF, written by make released-grade-record"; \
+	  sha256sum $(addprefix $(RELEASED_BUILD)/,$(RELEASED_GRADE_FILES)) | sed 's|  $(RELEASED_BUILD)/|  build/|'; } \
+		> $(RELEASED_GRADE_HASHES).new
+	mv $(RELEASED_GRADE_HASHES).new $(RELEASED_GRADE_HASHES)
+
+released-grade-check:
+	@echo "== rebuilt 1.2 grade netlists and DEF against $(RELEASED_GRADE_HASHES)"
+	[ "$$(grep -vc '^#' $(RELEASED_GRADE_HASHES))" -eq 3 ]
+	grep -v '^#' $(RELEASED_GRADE_HASHES) | sha256sum --strict -c -
+
+# Change one line of a copy of the grade's DEF and expect the check to fail
+released-grade-check-fault:
+	@echo "== rebuilt 1.2 grade check with one DEF line changed"
+	mkdir -p $(RELEASED_GDS_DIR)/grade_fault
+	sed '0,/^ *- /s/^ *- /- changed_/' build/grade/flow/6_final.def > $(RELEASED_GDS_DIR)/grade_fault/6_final.def
+	grep -v '^#' $(RELEASED_GRADE_HASHES) | sed 's|build/grade/flow/6_final.def|$(RELEASED_GDS_DIR)/grade_fault/6_final.def|' \
+		> $(RELEASED_GDS_DIR)/grade_fault/hashes.txt
+	! sha256sum --strict -c $(RELEASED_GDS_DIR)/grade_fault/hashes.txt
+	@echo "released-grade-check-fault: the changed DEF was found"
