@@ -165,3 +165,5 @@ FOUR_DROP_BOX ?= 140.256 0 176.256 246.240
 four-lane-drop-map:
 	$(FOUR_CHECK_MAKE) drop-map DROP_MAP_IR=build/signoff/$(TOP)_4lane/ir DROP_MAP_SOURCES=signoff/bump_sources_4lane.toml \
 		DROP_MAP_BOX="$(FOUR_DROP_BOX)" DROP_MAP_OUT=$(FOUR_DIR)/pins/drop_map.png
+# Bench at four lanes
+include four_lane/bench.mk

@@ -2,13 +2,19 @@
 
 `timescale 1ns/1ps
 
+// Lane count of the RTL under test
+// The bench may not read the parameter inside dut, so BENCH_LANES must match
+// the LANES default of the RTL copy that is built with it.
+`ifndef BENCH_LANES
+`define BENCH_LANES 3
+`endif
+
 module brocket_rdoq_tb;
 
   import rdoq_model_pkg::*;
   import rdoq_stimulus_pkg::*;
 
-  // The block is built with its default lane count, which the workload figure divides by
-  localparam int LANES = 3;
+  localparam int LANES = `BENCH_LANES;
 
   // Levels sent where Lf - 1 wins, of each kind, that the third_candidate run needs
   localparam int THIRD_MIN_SENT = 128;
@@ -125,6 +131,8 @@ module brocket_rdoq_tb;
   int          first_level_cycle [int];
   int          first_level_lane [int];
   int          taken_cycle [$];
+  int          tu_last_cycle [int];
+  int          cost_cycle [int];
 
   function automatic void fail(string message);
     errors++;
@@ -331,6 +339,7 @@ module brocket_rdoq_tb;
     end else begin
       cost_words++;
       tus_checked++;
+      cost_cycle[expected.tu_serial] = cycle;
       if (cost_status !== 1'b0 || cost_data !== expected.data)
         fail($sformatf("%s: cost_status %b cost %0d, expected TU cost %0d", tu_text(expected.tu_serial),
                        cost_status, cost_data, expected.data));
@@ -341,6 +350,7 @@ module brocket_rdoq_tb;
   // Monitor every edge
   always @(posedge clk) begin
     bit reset_window;
+    int serial_before;
 
     reset_window = (low_edges >= 3) || (low_edges == 0 && last_low_run >= 3 && high_edges <= 2);
 
@@ -377,8 +387,11 @@ module brocket_rdoq_tb;
         taken_cycle.push_back(cycle);
 
         // A beat taken at the second edge after rst_n is seen low is lost with the reset
-        if (!(rst_n !== 1'b1 && low_edges == 2))
+        if (!(rst_n !== 1'b1 && low_edges == 2)) begin
+          serial_before = model.tu_serial;
           model.take_beat(coef_data, coef_first, coef_last, coef_cfg, coef_tu_size, coef_qp, coef_lambda_idx);
+          if (model.tu_serial != serial_before) tu_last_cycle[serial_before] = cycle;
+        end
       end
 
       // The beats of a TU leave back to back while lvl_ready stays high
@@ -482,6 +495,9 @@ module brocket_rdoq_tb;
     int window_end;
     int qp;
     real throughput;
+    int latency;
+    int latency_min;
+    int latency_max;
 
     stimulus.realistic_tables();
     stimulus.load_tables(1'b1);
@@ -508,6 +524,31 @@ module brocket_rdoq_tb;
       // With three lanes the buses never hold the lanes back, so every lane
       // must run one coefficient a cycle with no bubble between CGs or TUs.
       if (LANES == 3 && throughput < 0.99) fail($sformatf("lane throughput %0.3f shows bubbles in the trellis", throughput));
+
+      // Check the four-lane floor
+      // Four lanes take four coefficients a cycle, a full beat on both buses, and the
+      // distributor and the merge change lanes without an idle beat, so every idle bus
+      // cycle is lost to the lanes. The buses at 90% of their beat rate leave 28 idle
+      // cycles for the 256 beats of a 32x32 TU, and 256 / (256 + 28) gives a floor of 0.90.
+      if (LANES == 4 && throughput < 0.9) fail($sformatf("lane throughput %0.3f is below 0.9 at four lanes", throughput));
+
+      // Compare the lanes
+      // At four lanes the buses set the rate and hide a slow lane. Every TU then
+      // starts its trellis as soon as it is filled, so all TUs of the window must
+      // leave their first level beat after the same latency, within one CG period.
+      if (LANES == 4) begin
+        latency_min = first_level_cycle[8] - tu_last_cycle[8];
+        latency_max = latency_min;
+        for (int t = 9; t < 56; t++) begin
+          latency = first_level_cycle[t] - tu_last_cycle[t];
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+        end
+        $display("[%0d] TUs 8 to 56 left their first level beat %0d to %0d cycles after their last coefficient beat",
+                 cycle, latency_min, latency_max);
+        if (latency_max - latency_min > 16)
+          fail($sformatf("latency of the TUs in the window spreads over %0d cycles", latency_max - latency_min));
+      end
     end
   endtask
 
@@ -551,22 +592,23 @@ module brocket_rdoq_tb;
     stimulus.load_tables(1'b1);
     wait_drained();
 
-    // Hold the cost bus so that every lane keeps one decided cost and the group decision
-    // of TU 5 waits while TU 8 runs its trellis in the same lane. Releasing the bus at 16
-    // successive offsets starts the output reads of TU 5 at every phase of the buffer
-    // accesses of that trellis, while the level bus waits for TU 5. The tenth TU moves
-    // the next round to the next lane.
+    // Hold the cost bus so that the merge's output registers take two costs and every
+    // lane keeps one more. The group decision of TU LANES + 2, an 8x8 TU, is then the
+    // first to wait, while TU 2 * LANES + 2 runs its trellis in the same lane. Releasing
+    // the bus at 16 successive offsets starts the output reads of the 8x8 TU at every
+    // phase of the buffer accesses of that trellis, while the level bus waits for it.
+    // A round of 3 * LANES + 1 TUs moves the next round to the next lane.
     for (int round = 0; round < 16 * LANES; round++) begin
       offset = round / LANES;
       cost_stall = 1'b1;
-      for (int t = 0; t < 5; t++) stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < LANES + 2; t++) stimulus.random_tu(0, STYLE_REAL);
       stimulus.random_tu(1, STYLE_REAL);
-      for (int t = 0; t < 2; t++) stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < LANES - 1; t++) stimulus.random_tu(0, STYLE_REAL);
       stimulus.random_tu(2, STYLE_REAL);
       wait_sent();
       repeat (40 + offset) @(posedge clk);
       cost_stall = 1'b0;
-      stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < LANES - 2; t++) stimulus.random_tu(0, STYLE_REAL);
       wait_drained();
       if (round % LANES == LANES - 1)
         $display("[%0d] staging: cost bus released after %0d cycles in every lane", cycle, 40 + offset);
@@ -609,11 +651,12 @@ module brocket_rdoq_tb;
     // Source gaps before an 8x8 TU
     // The 8x8 TU follows the 4x4 TU in the same lane after a gap of 0 to 31 cycles, so
     // the buffer reads of its CGs meet the two output reads of the 4x4 TU at every phase
-    // of the 16-cycle CG period. Four TUs a round move the next round to the next lane.
+    // of the 16-cycle CG period. A round of LANES + 1 TUs moves the next round to the
+    // next lane.
     for (int round = 0; round < 32 * LANES; round++) begin
       serial = model.tu_serial;
       first_beat = taken_cycle.size();
-      for (int t = 0; t < 3; t++) stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < LANES; t++) stimulus.random_tu(0, STYLE_REAL);
       stimulus.idle(round / LANES);
       stimulus.random_tu(1, STYLE_REAL);
       wait_sent();
@@ -627,20 +670,21 @@ module brocket_rdoq_tb;
     // Cost-bus hold during a 16x16 trellis
     // Source gaps alone never bring the write-backs of the next TU onto the output reads,
     // because that TU is filled too late. The held cost bus keeps the group decision of
-    // the 4x4 TU 5 waiting while the 16x16 TU 8 runs its trellis in the same lane, and
-    // 16 successive release times start the 4x4 output at every phase of that trellis.
-    // The tenth TU moves the next round to the next lane.
+    // the 4x4 TU LANES + 2 waiting, as in the staging run, while the 16x16 TU
+    // 2 * LANES + 2 runs its trellis in the same lane, and 16 successive release times
+    // start the 4x4 output at every phase of that trellis. A round of 3 * LANES + 1 TUs
+    // moves the next round to the next lane.
     for (int round = 0; round < 16 * LANES; round++) begin
-      serial = model.tu_serial + 5;
+      serial = model.tu_serial + LANES + 2;
       cost_stall = 1'b1;
-      for (int t = 0; t < 8; t++) stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < 2 * LANES + 2; t++) stimulus.random_tu(0, STYLE_REAL);
       stimulus.random_tu(2, STYLE_REAL);
       wait_sent();
       last_beat = taken_cycle[$];
       repeat (40 + round / LANES) @(posedge clk);
       cost_stall = 1'b0;
       release_cycle = cycle;
-      stimulus.random_tu(0, STYLE_REAL);
+      for (int t = 0; t < LANES - 2; t++) stimulus.random_tu(0, STYLE_REAL);
       wait_drained();
       count_short_crossing(1, serial, last_beat, release_cycle - last_beat);
       if (round % (8 * LANES) == 8 * LANES - 1)
@@ -930,6 +974,47 @@ module brocket_rdoq_tb;
       stimulus.status();
       wait_drained();
     end
+
+    // Reset in the group decision of every lane
+    // The random resets above seldom meet the group decision of the fourth lane.
+    // Only four lanes take these rounds, so the three-lane runs keep their stimulus.
+    if (LANES == 4) reset_in_decisions();
+  endtask
+
+  // Reset the block 30 cycles before the cost of a 32x32 TU is due in each lane in turn.
+  // A TU sent to an idle lane takes the same time from its last beat to its cost in
+  // every lane, so one TU measures it first.
+  task automatic reset_in_decisions();
+    int serial;
+    int cost_latency;
+    int due;
+
+    lvl_ready_percent = 100;
+    cost_ready_percent = 100;
+    stimulus.realistic_tables();
+    stimulus.load_tables();
+    serial = model.tu_serial;
+    stimulus.random_tu(3, STYLE_REAL);
+    wait_drained();
+    cost_latency = cost_cycle[serial] - tu_last_cycle[serial];
+    $display("[%0d] reset: a 32x32 TU gives its cost %0d cycles after its last beat", cycle, cost_latency);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      start_run();
+      stimulus.load_tables(1'b1);
+      serial = model.tu_serial + lane;
+      for (int t = 0; t <= lane; t++) stimulus.random_tu(3, STYLE_REAL);
+      wait_sent();
+      repeat (2) @(posedge clk);
+      due = tu_last_cycle[serial] + cost_latency;
+      while (cycle < due - 32) @(posedge clk);
+      $display("[%0d] reset: rst_n low in the group decision of lane %0d", cycle, lane);
+      start_run();
+      stimulus.load_tables(1'b1);
+      for (int t = 0; t < 2 * LANES; t++) stimulus.random_tu(t % 4, STYLE_REAL);
+      stimulus.status();
+      wait_drained();
+    end
   endtask
 
   task automatic test_extremes();
@@ -1098,12 +1183,14 @@ module brocket_rdoq_tb;
   endtask
 
   // Watchdog
+  // The staging and short_phases runs send a set of rounds for every lane, so their
+  // limits grow with the lane count.
   initial begin : watchdog
     int limit;
-    limit = 60000;
+    limit = 20000 * LANES;
     wait (cycle > 0);
     if (test_name == "workload") limit = 40000;
-    if (test_name == "short_phases") limit = 80000;
+    if (test_name == "short_phases") limit = 80000 * LANES / 3;
     while (cycle < limit) @(posedge clk);
     fail($sformatf("watchdog: %s did not finish in %0d cycles", test_name, limit));
     finish_run();

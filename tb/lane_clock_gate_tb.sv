@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Lane count of the RTL under test, which must match its LANES default
+`ifndef BENCH_LANES
+`define BENCH_LANES 3
+`endif
+
 package gate_probe_pkg;
   int gates = 0;
   int window = 0;
@@ -31,7 +36,7 @@ bind ICGx1_ASAP7_75t_R gate_probe u_gate_probe (.clk(CLK), .ena(ENA));
 
 module lane_clock_gate_tb;
 
-  localparam int LANES = 3;
+  localparam int LANES = `BENCH_LANES;
 
   real         period_ns = 1.111;
   int          errors = 0;
