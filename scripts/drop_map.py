@@ -263,7 +263,7 @@ outline(bar_left - 1, bar_top - 1, bar_left + bar_width + 1, bar_top + bar_heigh
 step = next(step for step in (0.5, 1, 2, 5, 10, 20, 50, 100, 200, 500, 1000) if top_mv / step <= 6)
 ticks = [index * step for index in range(int(top_mv / step + 1e-9) + 1)]
 pixels_per_mv = (bar_height - 1) / top_mv
-ticks = [tick for tick in ticks if (top_mv - tick) * pixels_per_mv >= 11 * TEXT] + [top_mv]
+ticks = [tick for tick in ticks if (top_mv - tick) * pixels_per_mv >= 18 * TEXT] + [top_mv]
 for tick in ticks:
     py = bar_top + bar_height - 1 - round(tick * pixels_per_mv)
     fill(bar_left + bar_width, py, bar_left + bar_width + 4, py + 1, BLACK)
