@@ -135,6 +135,12 @@ so position ``p`` of a level beat is column ``p`` of the coefficient beat
 that it answers. The TU's RD cost leaves on the cost bus with
 ``cost_status`` low. A 32-bit cost is below ``2^26``.
 
+When the cost of a TU has left the cost bus at least 32 cycles before the
+last level beat of the TU ahead of it is taken, the first level beat of the
+TU is offered in the next cycle, so ``lvl_valid`` does not fall between the
+two TUs. A TU whose cost leaves later can follow after idle cycles, while
+its lane reads its levels out of the buffer.
+
 Configuration packets
 ---------------------
 

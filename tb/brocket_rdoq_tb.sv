@@ -19,6 +19,11 @@ module brocket_rdoq_tb;
   // Levels sent where Lf - 1 wins, of each kind, that the third_candidate run needs
   localparam int THIRD_MIN_SENT = 128;
 
+  // Cycles by which a TU's cost must lead the last level beat of the TU ahead for the two to meet.
+  // A lane stages the first beat of a decided TU at most 16 cycles after its cost can first leave,
+  // with the trellis of its other half on the buffer port, and the lead is twice that.
+  localparam int HANDOVER_LEAD = 32;
+
   // Run options
   real         period_ns = 1.111;
   string       test_name = "sizes";
@@ -121,6 +126,10 @@ module brocket_rdoq_tb;
   int          level_tus = 0;
   int          level_pauses [LANES] = '{default: 0};
   int          short_tus [LANES] = '{default: 0};
+  bit          handover_due = 1'b0;
+  int          handover_serial = -1;
+  int          handover_lead = 0;
+  int          handovers [LANES] = '{default: 0};
   logic [1:0]  stream_size = '0;
   logic [9:0]  stream_last_pos = '0;
   bit          lvl_held = 1'b0;
@@ -164,6 +173,8 @@ module brocket_rdoq_tb;
     $display("[%0d] model: %s", cycle, model.case_counts());
     $display("[%0d] level bus: %0d idle cycles inside TUs with lvl_ready high (%s)", cycle, level_pauses.sum(),
              lane_counts(level_pauses));
+    $display("[%0d] level bus: %0d TUs whose cost led by %0d cycles followed the TU ahead at once (%s)", cycle,
+             handovers.sum(), HANDOVER_LEAD, lane_counts(handovers));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -402,7 +413,27 @@ module brocket_rdoq_tb;
                        stream_beat, 4 << stream_size, 4 << stream_size, stream_lane,
                        (stream_serial < 0) ? "TU not expected" : tu_text(stream_serial)));
       end
-      if (lvl_valid === 1'b1 && lvl_ready) check_level_beat();
+
+      // A TU whose cost has left follows the last beat of the TU ahead with no idle cycle
+      if (handover_due && rst_n === 1'b1) begin
+        if (lvl_valid === 1'b1) handovers[level_tus % LANES]++;
+        else fail($sformatf("level bus idle after the last beat of the TU ahead of %s in lane %0d, whose cost left %0d cycles before that beat",
+                            tu_text(handover_serial), level_tus % LANES, handover_lead));
+      end
+      handover_due = 1'b0;
+
+      if (lvl_valid === 1'b1 && lvl_ready) begin
+        check_level_beat();
+
+        // Arm the handover check when the next TU's cost has left early enough
+        if (lvl_last === 1'b1 && model.level_queue.size() > 0) begin
+          handover_serial = model.level_queue[0].tu_serial;
+          if (cost_cycle.exists(handover_serial)) begin
+            handover_lead = cycle - cost_cycle[handover_serial];
+            handover_due = handover_lead >= HANDOVER_LEAD;
+          end
+        end
+      end
       if (cost_valid === 1'b1 && cost_ready) check_cost_word();
     end
     coef_ready_low_run = (coef_valid && coef_ready !== 1'b1) ? coef_ready_low_run + 1 : 0;
@@ -422,6 +453,7 @@ module brocket_rdoq_tb;
       model.reset_state();
       stream_beat = 0;
       level_tus = 0;
+      handover_due = 1'b0;
       lvl_held = 1'b0;
       cost_held = 1'b0;
     end
