@@ -359,3 +359,154 @@ work on it started. The five findings below are fixed in the grade's build
      - The grade's locked limits count 3.333, 0.889 and 0.667 mW per macro,
        and the drop limit stays 3%.
      - Sign-off's ir check on the grade.
+
+Review of the four-lane derivative's plan
+-----------------------------------------
+
+The plan of the four-lane derivative was reviewed before work on it
+started, against the requirements, the released project and the
+derivative's job. The five findings below are fixed in the derivative's
+build (``four_lane/``, the benches and ``make signoff``) and each has the
+check or run that covers it. The layout figures come from
+``runs/018_four_lane_first_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D4-01
+     - The bench stayed locked while the derivative needs a lane-count
+       setting in it, so its first edit would fail the lock check of every
+       configuration, and a locked bench folder without a pending list
+       counts as an empty one, so a missed target of the derivative could
+       not be listed.
+     - high
+     - The bench and its pending list left the lock, and the model stays
+       in it. ``tb/pending`` lost its only row (``*``), which was the
+       lock's permission, and now holds only true rows.
+     - ``signoff lock`` (4 locked files, all equal) and the lock item of
+       each configuration's run; the pending list as committed.
+   * - D4-02
+     - Two bench runs relied on three lanes in their stimulus.
+       short_phases sent four TUs a round so that the next round moved to
+       the next lane, and with its cost-bus part and the staging run paired
+       TU 5 with TU 8 in one lane. At four lanes every round would land in
+       one lane and staging would pass without reaching its buffer-port
+       case. The clock-gate bench fixed three lanes.
+     - high
+     - Both benches take the lane count from ``BENCH_LANES`` (default 3),
+       which only ``designs/four_lane.json`` sets. short_phases sends
+       ``LANES`` small TUs before the larger one. With the cost bus held,
+       the merge's two output registers and one cost per lane make TU
+       ``LANES + 2`` the first whose group decision waits (TU 5 at three
+       lanes, TU 6 at four), so the pair is TU ``LANES + 2`` and TU
+       ``2 * LANES + 2`` in rounds of ``3 * LANES + 1`` TUs. The pair TU 5
+       and TU ``5 + LANES`` covered 0 of 16 phases at four lanes.
+       Watchdogs scale with the lane count.
+     - At three lanes the 36 logs of the base, final and grade runs and the
+       clock-gate bench's log equal those of the earlier bench line for
+       line, and coverage and mutants give what they gave. At four lanes
+       short_phases covers 16 of 16 phases in every lane, the clock-gate
+       bench opens lane 3's gate, and sign-off's mutants check runs on the
+       derivative.
+   * - D4-03
+     - The make files took ``LANES`` from the default in ``rtl/`` (3), so a
+       sub-make modelled on the grade's would have synthesized three lanes
+       and nine macros and sized an outline of about 32,600 um2.
+     - high
+     - ``four_lane/four_lane.mk`` copies ``rtl/`` with the top's default
+       set to 4 and gives ``LANES = 4`` to synthesis, the equivalence
+       reference, the flow and every own check. The floorplan stops unless
+       it finds 3 x ``LANES`` macros.
+     - The first synthesis (74,277 cells, 22,360 flops, 12 macros), the
+       floorplan and floorplan check (12 macros), and sign-off's size,
+       equiv and rtl checks on the derivative.
+   * - D4-04
+     - The job read "cells at most 150,000", but the locked ``cells`` is
+       the planned size, which the size check allows 1.5 times, and no
+       locked limit held the derivative's outline.
+     - medium
+     - ``cells`` stays 150,000 and the size bar is read as sign-off
+       applies it. The outline was sized on the first synthesis and frozen
+       in ``four_lane/four_lane.mk``; it joins the derivative's locked
+       limits as a goal on die area after this first full pass.
+     - Sign-off's size check (74,252 of 150,000 planned); the outline in
+       ``runs/018_four_lane_first_pass.rst``.
+   * - D4-05
+     - A compare of a rebuilt released GDS with the released one had no
+       reference, since no GDS is committed and the release runs compared
+       netlists and DEFs only.
+     - medium
+     - ``scripts/gds_digest.py`` gives a date-free digest of the shapes
+       per layer; the digests of the 1.1 layouts and the grade were
+       written from the release 1.2 run's build and committed in ``runs/``,
+       beside the grade's netlist and DEF hashes
+       (``runs/release_1_2.sha256``).
+     - ``make released-gds-check`` and ``make released-grade-check`` in
+       ``make signoff``; ``make released-gds-check-fault`` moves one shape
+       by one database unit and fails on that layer alone.
+
+The review's lesser notes are covered as follows.
+
+- At 176 um of width the ground bumps leave the east 36 um, lane 3's
+  macros, without a feed column. ``make four-lane-drop-map`` reports the
+  drop in that box: the worst drop of the block, 2.23% on VSS at lane 3's
+  rate table, lies there, within the 3% limit.
+- The drop-map script took the base's die by default. It now reads the die
+  from the layout's DEF and marks the feed points of a given source file.
+- The derivative has its own configuration, so CI runs its lock, design and
+  bench, its synthesis and placement, and the early sign-off and floorplan
+  check on its placement (``make ci-four-lane``).
+
+Findings of the derivative's first pass
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D4-F1
+     - At four lanes the bus, not the trellis, sets the rate, so the
+       three-lane floor of 0.99 cannot hold and a bubble between CGs in
+       one lane (a mutant of ``quantizer.sv`` line 88) went unseen.
+     - medium
+     - The floor at four lanes is 0.90, from the buses at 90% of their
+       beat rate. The workload checks at four lanes that every TU of its
+       window leaves its first level beat within 16 cycles of the same
+       latency after its last coefficient beat.
+     - ``test=workload`` at four lanes; sign-off's mutants check on the
+       derivative.
+   * - D4-F2
+     - A lost reset of ``active_q`` in the group decision of lane 3
+       survived at four lanes, since the random resets seldom meet the
+       fourth lane's group decision.
+     - low
+     - At four lanes the reset run adds a reset 30 cycles before the cost
+       of a 32x32 TU is due, in each lane in turn.
+     - ``test=reset,seed=5`` at four lanes; sign-off's mutants check.
+   * - D4-F3
+     - The specification said two-word staging absorbs the cycles that
+       the fill loses to the trellis's port accesses. At four lanes the
+       bus has no slack, a 32x32 fill loses about 22 cycles, and a lane
+       runs at 0.920 coefficients a cycle, 0.020 above the target.
+     - low
+     - The specification states the four-lane figure. The RTL is left as
+       it is, since the target holds.
+     - ``test=workload`` at four lanes (``FIGURE lane_throughput``).
+   * - D4-F4
+     - ``short_phases`` at four lanes used 68,151 of its 80,000-cycle
+       watchdog.
+     - low
+     - Watchdogs scale with the lane count (106,666 cycles at four lanes),
+       and stay as they were at three.
+     - Every run at four lanes, 36% or more of headroom.

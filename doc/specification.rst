@@ -486,7 +486,10 @@ Fill and output of one half never overlap. The fill of TU ``t + 1`` runs
 during the trellis of TU ``t``, and the output of TU ``t`` during the
 trellis of TU ``t + 1``, so the port is at most 75% busy in steady state.
 Two-word staging on the fill and output sides absorbs the cycles lost to
-higher priorities. The output side holds five words, because a read takes
+higher priorities, as long as the coefficient bus has slack. At four lanes
+it has none, and a 32x32 fill loses about 22 cycles to the trellis's port
+accesses, so the fill takes about 278 cycles and a lane runs at 0.92
+coefficients a cycle (``runs/018_four_lane_first_pass.rst``). The output side holds five words, because a read takes
 about six cycles from request to staging and the trellis can hold the port
 for four cycles per CG. The cost-record macro is shared the same way: the trellis
 writes one record per 16 cycles and has priority over the group decision's
@@ -1013,3 +1016,64 @@ one, on a copy, so the released revisions keep their inputs. An RTL change
 keeps the ACS at one cycle per coefficient and is proved equal to
 ``rtl/`` where the latency is unchanged. The grade met 1.000 ns without
 one.
+
+Four-lane derivative
+--------------------
+
+Encoder cores that must take a coefficient beat every cycle use a
+derivative with four lanes: three lanes take 2.7 coefficients a cycle from
+buses that carry four a beat, four lanes take the buses at their full
+rate. The derivative is the base revision with the level-bus fix at
+``LANES = 4``, level ``brocket_rdoq_4lane``. Everything above holds for it
+but these items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - lanes and macros
+     - four lanes, 12 macros (per lane a 256x128 buffer, a 64x64 rate
+       table and a 128x64 cost record)
+   * - RTL
+     - ``rtl/`` with the top's ``LANES`` default set to 4, on a copy,
+       since sign-off reads the top with its defaults
+   * - cells at the first synthesis
+     - 74,277, of which 22,360 flops; the planned size is 150,000
+   * - outline
+     - 176.256 x 246.240 um, 43,401 um2 (ratio 1.397), 51.15% planned on
+       the first synthesis, frozen
+   * - floorplan
+     - the base's column plan in four columns of 40.608 um east of a
+       13.824 um west strip, lane 0 nearest it
+   * - pins
+     - ``flow/pin_order.txt`` unchanged, spread over the west edge by the
+       base's rule; ``clk`` at the middle of the east edge
+   * - grid
+     - M8 and M9 by the base's rule on the new outline, bump feed points
+       generated from the derivative's own M9 straps
+       (``signoff/bump_sources_4lane.toml``); below M8 the 1 GHz grade's
+       denser M7 and M5 straps
+   * - throughput on 32x32 TUs
+     - at least 0.9 coefficients per cycle per lane, with the source
+       always valid and the sink always ready
+   * - function
+     - the base's; the final revision's third candidate is not part of it
+
+At four lanes both buses run one beat a cycle when every lane takes one
+coefficient a cycle. The distributor and the level merge change lanes with
+a TU's last beat and lose no beat, so every idle bus cycle is lost to the
+lanes. A 32x32 TU is 256 beats, and the buses at 90% of their beat rate
+leave 28 idle cycles a TU, so the bench's floor at four lanes is
+256 / (256 + 28) = 0.90. At three lanes the buses run at 75% and the
+floor stays 0.99.
+
+The distributor's feeds and the level merge's four level streams cross
+every column to the west strip, and lane 3 sits about 130 um from it. The
+placement showed no reason to change the column plan: the distributor's
+paths into lane 3 have more than 300 ps to spare at placement, and the
+macro channels and slot mouths read within a few points of the base's at
+global route. At this width the ground bumps leave the east 36 um, lane
+3's macros, without a feed column of their own, and the drop map is read
+there.

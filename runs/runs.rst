@@ -288,3 +288,25 @@ blank cell was not recorded by that run.
      - 12,097 (routed)
      - 32,610
      - ``017_release_1_2.rst``
+   * - four-lane derivative, synthesis and placement trial
+     - placement
+     - +26.3
+     - 0
+     -
+     -
+     -
+     - 74,277 (synthesis)
+     -
+     - 43,401
+     - ``018_four_lane_first_pass.rst``
+   * - four-lane derivative, first whole sign-off
+     - whole sign-off, FAIL on record only
+     - +29.8 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 90,404 (placed)
+     - 15,652 (routed)
+     - 43,401
+     - ``018_four_lane_first_pass.rst``
