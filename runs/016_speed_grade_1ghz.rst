@@ -198,7 +198,9 @@ macro powers of 1 GHz:
 The VDD hot spot at lane 2's rate table improved least: that macro sits at
 the east edge, 28 um from the nearest VDD feed point, which the grade may
 not move. ``doc/images/drop_grade.png`` is the drop map of the grade
-(``scripts/drop_map.py``).
+(``scripts/drop_map.py``). It was drawn again from the same sign-off run's
+drop files once the script gained its scale in mV and the feed points of
+``signoff/bump_sources.toml``; the figures are unchanged.
 
 Spare cells and their clock
 ---------------------------
