@@ -9,6 +9,12 @@ adds a third candidate level to the quantizer and is built in the base's
 outline, with the same pins in the same places, so you can change from one
 to the other without touching the chip floorplan.
 
+A four-lane derivative for cores that take a coefficient beat every cycle
+has an outline of its own, 176.256 x 246.240 um, with the base's pin order
+spread over its longer west edge. It is not released and has no views yet,
+so this guide does not cover it beyond its outline
+(``doc/specification.rst``, section "Four-lane derivative").
+
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
