@@ -439,6 +439,33 @@ of 30 and 20 of 20 (29 of 30 from the design's bench alone), and the
 base's figures are unchanged. The whole run with ``--record`` in ``make
 signoff`` uses that bench.
 
+The watchdogs now scale with the lane count. At four lanes the runs use at
+most 64% of their limits, and all twelve take about 2 s of simulation
+together, far under the 40 s that sign-off allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - three lanes, cycles of limit
+     - four lanes, cycles of limit
+   * - ``short_phases``
+     - 50,566 of 80,000
+     - 68,151 of 106,666
+   * - ``staging``
+     - 28,507 of 60,000
+     - 38,219 of 80,000
+   * - ``workload``
+     - 23,305 of 40,000
+     - 19,272 of 40,000
+   * - ``reset``
+     - 11,436 of 60,000
+     - 28,254 of 80,000
+   * - the other eight
+     - 10,855 or fewer of 60,000
+     - 10,640 or fewer of 80,000
+
 What was not done
 -----------------
 
