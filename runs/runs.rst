@@ -310,3 +310,14 @@ blank cell was not recorded by that run.
      - 15,652 (routed)
      - 43,401
      - ``018_four_lane_first_pass.rst``
+   * - four configurations from a fresh clone, derivative recorded
+     - ``make signoff``, all four PASS
+     - +29.8 (sign-off, derivative)
+     - 0
+     - +7.5 (sign-off, derivative)
+     - 0
+     - 0
+     - 90,404 (placed, derivative)
+     - 15,652 (routed, derivative)
+     - 43,401
+     - ``019_signoff_four_configurations.rst``

@@ -41,3 +41,17 @@ brocket_rdoq_1ghz,setup_slack_ns,0.023787
 brocket_rdoq_1ghz,synth_cells,57445
 brocket_rdoq_1ghz,timed_endpoints,73558
 brocket_rdoq_1ghz,wire_length_um,393079
+brocket_rdoq_4lane,bench_lane_throughput,0.92
+brocket_rdoq_4lane,cell_area_um2,15652
+brocket_rdoq_4lane,core_area_um2,43401.3
+brocket_rdoq_4lane,die_area_um2,43401.3
+brocket_rdoq_4lane,excepted_endpoints,4
+brocket_rdoq_4lane,exceptions,4
+brocket_rdoq_4lane,hold_slack_ns,0.007523
+brocket_rdoq_4lane,max_delays_ns,1.111
+brocket_rdoq_4lane,period_ns,1.111
+brocket_rdoq_4lane,power_mw,89.2922
+brocket_rdoq_4lane,setup_slack_ns,0.029849
+brocket_rdoq_4lane,synth_cells,74277
+brocket_rdoq_4lane,timed_endpoints,94362
+brocket_rdoq_4lane,wire_length_um,547132
