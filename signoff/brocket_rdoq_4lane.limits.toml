@@ -61,3 +61,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_throughput"
 min = 0.9
+
+# outline frozen on the first synthesis at four lanes (74,277 cells, 12 macros):
+# 176.256 x 246.240 um, 51% utilization, 1.4:1, long edge west
+[[goal]]
+figure = "die_area_um2"
+max = 43402
