@@ -206,9 +206,8 @@ SIGNOFF_FLAGS ?=
 
 # The 1 GHz grade is judged by its own configuration, with flags of its own.
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# The four-lane derivative is not released, so it is judged without the
-# release bars, and its open items stand in the pending list.
-FOUR_SIGNOFF_FLAGS ?=
+# The four-lane derivative is judged by its own configuration, with flags of its own.
+FOUR_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory synth-fixed
@@ -218,7 +217,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory four-lane-layout
 	@echo "== sign-off of both revisions, the 1 GHz grade and the four-lane derivative"
 	@failed=""; \
-	for check in released-check released-grade-check released-gds-check; do \
+	for check in released-check released-grade-check released-four-lane-check released-gds-check; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \

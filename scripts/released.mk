@@ -10,17 +10,21 @@ GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py
 
 # Layouts as digest name and GDS path below the build folder
 RELEASED_GDS := release_1_1_base:flow/8_eco.gds release_1_1_final:final/flow/8_eco.gds \
-	release_1_2_grade:grade/flow/6_final.gds
+	release_1_2_grade:grade/flow/6_final.gds release_1_3_four_lane:four_lane/flow/6_final.gds
 
 RELEASED_GRADE_HASHES := runs/release_1_2.sha256
 RELEASED_GRADE_FILES := grade/synth/$(TOP).v grade/flow/6_final.v grade/flow/6_final.def
 
 .PHONY: released-gds-record released-gds-check released-gds-check-fault \
-	released-grade-record released-grade-check released-grade-check-fault
+	released-grade-record released-grade-check released-grade-check-fault \
+	released-four-lane-record released-four-lane-check released-four-lane-check-fault
 
 # Digests of the released GDS
+# Give RELEASED_GDS_RECORD one entry to write the digest of one layout only.
+RELEASED_GDS_RECORD ?= $(RELEASED_GDS)
+
 released-gds-record:
-	@for entry in $(RELEASED_GDS); do \
+	@for entry in $(RELEASED_GDS_RECORD); do \
 	    name=$${entry%%:*}; gds=$${entry#*:}; \
 	    echo "== digest of $(RELEASED_BUILD)/$$gds"; \
 	    $(GDS_DIGEST) $(RELEASED_BUILD)/$$gds --label build/$$gds --output runs/$${name}_gds.digest; \
@@ -81,3 +85,48 @@ released-grade-check-fault:
 		> $(RELEASED_GDS_DIR)/grade_fault/hashes.txt
 	! sha256sum --strict -c $(RELEASED_GDS_DIR)/grade_fault/hashes.txt
 	@echo "released-grade-check-fault: the changed DEF was found"
+
+# Sources, netlists and DEF of the four-lane derivative
+# Its RTL exists only as the generated copy that synthesis reads, so every
+# file of the copy is hashed with the netlists and DEF, and the check also
+# fails on a file in the copy that the hashes do not name.
+RELEASED_FOUR_HASHES := runs/release_1_3.sha256
+RELEASED_FOUR_RTL := four_lane/rtl
+RELEASED_FOUR_FILES := four_lane/synth/$(TOP).v four_lane/flow/6_final.v four_lane/flow/6_final.def
+released_four_sources = $(shell cd $(1) && find $(RELEASED_FOUR_RTL) -type f ! -name .copied | LC_ALL=C sort)
+
+released-four-lane-record:
+	test -s $(RELEASED_BUILD)/$(RELEASED_FOUR_RTL)/$(TOP).sv
+	{ echo "# sha256 of the release 1.3 derivative's RTL copy, netlists and DEF, written by make released-four-lane-record"; \
+	  cd $(RELEASED_BUILD) && sha256sum $(call released_four_sources,$(RELEASED_BUILD)) $(RELEASED_FOUR_FILES) \
+	    | sed 's|  |  build/|'; } > $(RELEASED_FOUR_HASHES).new
+	mv $(RELEASED_FOUR_HASHES).new $(RELEASED_FOUR_HASHES)
+
+released-four-lane-check:
+	@echo "== rebuilt 1.3 derivative sources, netlists and DEF against $(RELEASED_FOUR_HASHES)"
+	@mkdir -p $(RELEASED_GDS_DIR)
+	test -s build/$(RELEASED_FOUR_RTL)/$(TOP).sv
+	grep -v '^#' $(RELEASED_FOUR_HASHES) | awk '{ print $$2 }' | grep '^build/$(RELEASED_FOUR_RTL)/' \
+		> $(RELEASED_GDS_DIR)/four_named.txt
+	find build/$(RELEASED_FOUR_RTL)/ -type f ! -name .copied | LC_ALL=C sort | sed 's|//*|/|g' \
+		| diff $(RELEASED_GDS_DIR)/four_named.txt - \
+		|| { echo "released-four-lane-check: the RTL copy holds other files than the hashes name"; exit 1; }
+	[ "$$(wc -l < $(RELEASED_GDS_DIR)/four_named.txt)" -ge 16 ]
+	[ "$$(grep -vc '^#' $(RELEASED_FOUR_HASHES))" -eq "$$(( $$(wc -l < $(RELEASED_GDS_DIR)/four_named.txt) + 3 ))" ]
+	grep -v '^#' $(RELEASED_FOUR_HASHES) | sha256sum --strict -c -
+	@echo "released-four-lane-check: the RTL copy, both netlists and the DEF equal release 1.3"
+
+# Give a copy of the derivative's top the lane count of the base and expect
+# the check to fail on that file alone
+released-four-lane-check-fault:
+	@echo "== rebuilt 1.3 derivative check with the RTL copy's LANES set to 3"
+	rm -rf $(RELEASED_GDS_DIR)/four_fault
+	mkdir -p $(RELEASED_GDS_DIR)/four_fault
+	sed 's/^\( *parameter int LANES = \)4$$/\13/' build/$(RELEASED_FOUR_RTL)/$(TOP).sv > $(RELEASED_GDS_DIR)/four_fault/$(TOP).sv
+	! cmp -s build/$(RELEASED_FOUR_RTL)/$(TOP).sv $(RELEASED_GDS_DIR)/four_fault/$(TOP).sv
+	grep -v '^#' $(RELEASED_FOUR_HASHES) | sed 's|build/$(RELEASED_FOUR_RTL)/$(TOP).sv|$(RELEASED_GDS_DIR)/four_fault/$(TOP).sv|' \
+		> $(RELEASED_GDS_DIR)/four_fault/hashes.txt
+	! sha256sum --strict -c $(RELEASED_GDS_DIR)/four_fault/hashes.txt > $(RELEASED_GDS_DIR)/four_fault/check.log 2>&1
+	[ "$$(grep -c ': FAILED$$' $(RELEASED_GDS_DIR)/four_fault/check.log)" -eq 1 ]
+	grep ': FAILED$$' $(RELEASED_GDS_DIR)/four_fault/check.log
+	@echo "released-four-lane-check-fault: the copy with three lanes was found"
