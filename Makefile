@@ -326,3 +326,4 @@ include eco/eco.mk
 include flow/views.mk
 include grade/grade.mk
 include four_lane/four_lane.mk
+include four_lane/views.mk

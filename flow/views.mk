@@ -45,6 +45,16 @@ VIEWS_REPORT_final ?= build/signoff/$(TOP)-final/report.json
 VIEWS_FLOW_grade ?= build/grade/flow
 VIEWS_SIGNOFF_grade ?= signoff/$(TOP)_1ghz.toml
 VIEWS_REPORT_grade ?= build/signoff/$(TOP)_1ghz/report.json
+VIEWS_FLOW_four ?= build/four_lane/flow
+VIEWS_SIGNOFF_four ?= signoff/$(TOP)_4lane.toml
+VIEWS_REPORT_four ?= build/signoff/$(TOP)_4lane/report.json
+
+# Revision on whose views the fault targets run, and the constraint files
+# that the budget fault copies, of which it raises the cost bus budget in
+# VIEWS_FAULT_BUDGET_SOURCE
+VIEWS_FAULT_REVISION ?= base
+VIEWS_FAULT_SDC_FILES ?= $(SDC_FILES)
+VIEWS_FAULT_BUDGET_SOURCE ?= constraints/$(TOP).sdc
 
 VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
@@ -294,31 +304,48 @@ check-views: $(addprefix views-,$(VIEWS_REVISIONS))
 check-views-fault: check-views-fault-pin check-views-fault-corners
 	@echo "check-views-fault: the moved pin and the slow fast model were found"
 
-# Move one pin of the base abstract to another layer and expect the check to fail
-check-views-fault-pin: views-base
+# Move one pin of the abstract to another layer and expect the check to fail
+check-views-fault-pin: views-$(VIEWS_FAULT_REVISION)
 	@echo "== pin check on an abstract with coef_cfg moved to M5"
 	rm -rf $(VIEWS_DIR)/fault
 	mkdir -p $(VIEWS_DIR)/fault
-	cp $(addprefix $(VIEWS_DIR)/base/,$(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib)) $(VIEWS_DIR)/fault/
-	sed '/^  PIN coef_cfg$$/,/^  END coef_cfg$$/s/LAYER M4 ;/LAYER M5 ;/' $(VIEWS_DIR)/base/$(TOP).lef > $(VIEWS_DIR)/fault/$(TOP).lef
-	! cmp -s $(VIEWS_DIR)/base/$(TOP).lef $(VIEWS_DIR)/fault/$(TOP).lef
+	cp $(addprefix $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/,$(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib)) $(VIEWS_DIR)/fault/
+	sed '/^  PIN coef_cfg$$/,/^  END coef_cfg$$/s/LAYER M4 ;/LAYER M5 ;/' $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP).lef > $(VIEWS_DIR)/fault/$(TOP).lef
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP).lef $(VIEWS_DIR)/fault/$(TOP).lef
 	! python3 scripts/check_views.py --design $(TOP) \
-		--revision base $(VIEWS_DIR)/fault $(VIEWS_FLOW_base)/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault/check.log
+		--revision $(VIEWS_FAULT_REVISION) $(VIEWS_DIR)/fault $(VIEWS_FLOW_$(VIEWS_FAULT_REVISION))/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault/check.log
 	grep -q 'coef_cfg' $(VIEWS_DIR)/fault/check.log
 	@echo "check-views-fault-pin: the moved pin was found"
 
-# Give the base a fast model with the slow corner's delays, as a session with several
+# Give the revision a fast model with the slow corner's delays, as a session with several
 # corners loaded writes it, and expect the corner order to fail at FF
-check-views-fault-corners: views-base
+check-views-fault-corners: views-$(VIEWS_FAULT_REVISION)
 	@echo "== corner order with the SS model delivered as FF"
 	rm -rf $(VIEWS_DIR)/fault_corners
 	mkdir -p $(VIEWS_DIR)/fault_corners
-	cp $(addprefix $(VIEWS_DIR)/base/,$(TOP).lef $(TOP).v $(TOP)_SS.lib $(TOP)_TT.lib) $(VIEWS_DIR)/fault_corners/
-	cp $(VIEWS_DIR)/base/$(TOP)_SS.lib $(VIEWS_DIR)/fault_corners/$(TOP)_FF.lib
+	cp $(addprefix $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/,$(TOP).lef $(TOP).v $(TOP)_SS.lib $(TOP)_TT.lib) $(VIEWS_DIR)/fault_corners/
+	cp $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP)_SS.lib $(VIEWS_DIR)/fault_corners/$(TOP)_FF.lib
 	! python3 scripts/check_views.py --design $(TOP) \
-		--revision base $(VIEWS_DIR)/fault_corners $(VIEWS_FLOW_base)/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault_corners/check.log
+		--revision $(VIEWS_FAULT_REVISION) $(VIEWS_DIR)/fault_corners $(VIEWS_FLOW_$(VIEWS_FAULT_REVISION))/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault_corners/check.log
 	grep -q 'more at FF than at TT' $(VIEWS_DIR)/fault_corners/check.log
 	@echo "check-views-fault-corners: the fast model with slow delays was found"
+
+# Take the M3 obstruction out of the abstract and expect the check to fail
+.PHONY: check-views-fault-obstruction
+check-views-fault-obstruction: views-$(VIEWS_FAULT_REVISION)
+	@echo "== abstract check with the obstruction on M3 taken out"
+	rm -rf $(VIEWS_DIR)/fault_obstruction
+	mkdir -p $(VIEWS_DIR)/fault_obstruction
+	cp $(addprefix $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/,$(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib)) \
+		$(VIEWS_DIR)/fault_obstruction/
+	awk '$$1 == "OBS" { blocked = 1 } blocked && $$1 == "LAYER" { skip = ($$2 == "M3") } \
+		blocked && $$1 == "END" { blocked = 0; skip = 0 } !skip' \
+		$(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP).lef > $(VIEWS_DIR)/fault_obstruction/$(TOP).lef
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP).lef $(VIEWS_DIR)/fault_obstruction/$(TOP).lef
+	! python3 scripts/check_views.py --design $(TOP) --revision $(VIEWS_FAULT_REVISION) $(VIEWS_DIR)/fault_obstruction \
+		$(VIEWS_FLOW_$(VIEWS_FAULT_REVISION))/$(VIEWS_STAGE).def | tee $(VIEWS_DIR)/fault_obstruction/check.log
+	grep -q 'no obstruction on M3$$' $(VIEWS_DIR)/fault_obstruction/check.log
+	@echo "check-views-fault-obstruction: the missing obstruction was found"
 
 # Expect both faults of the wrapper timing to be found
 wrapper-timing-fault: wrapper-timing-fault-margin wrapper-timing-fault-budget
@@ -339,32 +366,32 @@ wrapper-timing-fault-margin: $(foreach revision,$(VIEWS_REVISIONS),$(foreach vie
 	@echo "wrapper-timing-fault-margin: the raw models read more slack than the flat layout"
 
 # Raise the cost bus budget past the period and expect the wrapper to fail
-wrapper-timing-fault-budget: $(addprefix $(VIEWS_DIR)/base/,$(TOP).lef $(TOP)_SS.lib)
+wrapper-timing-fault-budget: $(addprefix $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/,$(TOP).lef $(TOP)_SS.lib)
 	@echo "== wrapper timing with a cost bus budget of 1000 ps"
 	rm -rf $(VIEWS_DIR)/fault/wrapper
 	mkdir -p $(VIEWS_DIR)/fault/wrapper/sdc
-	cp $(SDC_FILES) $(VIEWS_DIR)/fault/wrapper/sdc/
-	sed -i 's/set cost_budget 610/set cost_budget 1000/' $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
-	! cmp -s constraints/$(TOP).sdc $(VIEWS_DIR)/fault/wrapper/sdc/$(TOP).sdc
-	! ( $(call views_session,base,scripts/wrapper_timing.tcl,wrapper_fault,WRAPPER_VIEW=block \
+	cp $(VIEWS_FAULT_SDC_FILES) $(VIEWS_DIR)/fault/wrapper/sdc/
+	sed -i 's/set cost_budget 610/set cost_budget 1000/' $(VIEWS_DIR)/fault/wrapper/sdc/$(notdir $(VIEWS_FAULT_BUDGET_SOURCE))
+	! cmp -s $(VIEWS_FAULT_BUDGET_SOURCE) $(VIEWS_DIR)/fault/wrapper/sdc/$(notdir $(VIEWS_FAULT_BUDGET_SOURCE))
+	! ( $(call views_session,$(VIEWS_FAULT_REVISION),scripts/wrapper_timing.tcl,wrapper_fault,WRAPPER_VIEW=block \
 		VIEWS_CORNER=SS WRAPPER_MODE=func WRAPPER_OUT=$(VIEWS_DIR)/fault/wrapper \
 		WRAPPER_RESULT=$(VIEWS_DIR)/fault/wrapper/block_SS_func.txt \
 		WRAPPER_SDC_DIR=$(VIEWS_DIR)/fault/wrapper/sdc WRAPPER_CLOCK_VARIATION=$(WRAPPER_CLOCK_VARIATION) \
-		WRAPPER_LEF=$(VIEWS_DIR)/base/$(TOP).lef WRAPPER_LIB=$(VIEWS_DIR)/base/$(TOP)_SS.lib) > /dev/null )
-	grep '^wrapper-timing' $(VIEWS_DIR)/base/logs/wrapper_fault.log
-	grep -q 'FAIL' $(VIEWS_DIR)/base/logs/wrapper_fault.log
+		WRAPPER_LEF=$(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP).lef WRAPPER_LIB=$(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/$(TOP)_SS.lib) > /dev/null )
+	grep '^wrapper-timing' $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_fault.log
+	grep -q 'FAIL' $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_fault.log
 	test ! -e $(VIEWS_DIR)/fault/wrapper/block_SS_func.txt
 	@echo "wrapper-timing-fault-budget: the missed budget was found"
 
-# Time the base models at a point outside their range and expect optimism
+# Time the models at a point outside their range and expect optimism
 wrapper-range-fault: $(foreach view,flat block,$(foreach case,$(WRAPPER_CASES), \
-		$(VIEWS_DIR)/base/wrapper_range/$(WRAPPER_RANGE_FAULT)/$(view)_$(case).txt))
-	@echo "== wrapper timing of base at $(WRAPPER_RANGE_FAULT), outside the range"
-	! python3 scripts/wrapper_range.py --range $(VIEWS_DIR)/base/wrapper_range --points $(WRAPPER_RANGE_FAULT) \
-		--cases $(WRAPPER_CASES) --view block --label base > $(VIEWS_DIR)/base/logs/wrapper_range_fault.log 2>&1 \
-		|| { cat $(VIEWS_DIR)/base/logs/wrapper_range_fault.log; echo "wrapper-range-fault: the check passed"; exit 1; }
-	grep -q 'optimistic$$' $(VIEWS_DIR)/base/logs/wrapper_range_fault.log
-	grep '^wrapper-range' $(VIEWS_DIR)/base/logs/wrapper_range_fault.log | tail -4
+		$(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/wrapper_range/$(WRAPPER_RANGE_FAULT)/$(view)_$(case).txt))
+	@echo "== wrapper timing of $(VIEWS_FAULT_REVISION) at $(WRAPPER_RANGE_FAULT), outside the range"
+	! python3 scripts/wrapper_range.py --range $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/wrapper_range --points $(WRAPPER_RANGE_FAULT) \
+		--cases $(WRAPPER_CASES) --view block --label $(VIEWS_FAULT_REVISION) > $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_range_fault.log 2>&1 \
+		|| { cat $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_range_fault.log; echo "wrapper-range-fault: the check passed"; exit 1; }
+	grep -q 'optimistic$$' $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_range_fault.log
+	grep '^wrapper-range' $(VIEWS_DIR)/$(VIEWS_FAULT_REVISION)/logs/wrapper_range_fault.log | tail -4
 	@echo "wrapper-range-fault: the optimism at $(WRAPPER_RANGE_FAULT) was found"
 
 # Gather the hand-off
