@@ -9,11 +9,9 @@ adds a third candidate level to the quantizer and is built in the base's
 outline, with the same pins in the same places, so you can change from one
 to the other without touching the chip floorplan.
 
-A four-lane derivative for cores that take a coefficient beat every cycle
-has an outline of its own, 176.256 x 246.240 um, with the base's pin order
-spread over its longer west edge. It is not released and has no views yet,
-so this guide does not cover it beyond its outline
-(``doc/specification.rst``, section "Four-lane derivative").
+A four-lane derivative, released as 1.3 for cores that send a coefficient
+beat every cycle, has an outline of its own with the base's pin order
+spread over its longer west edge (`Four-lane derivative`_).
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +475,182 @@ third candidate is not part of the grade. What differs for you:
 The drop is measured with the same bump feed points as the base's, and the
 macro powers scaled to 1 GHz (3.333, 0.889 and 0.667 mW). The grade's figures
 come from its whole sign-off run in ``runs/016_speed_grade_1ghz.rst``.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is the base revision with the level-bus fix
+(``rtl/``) built with ``LANES = 4`` and twelve macros, as the configuration
+``signoff/brocket_rdoq_4lane.toml``. Its ports, packets, ordering, reset,
+scan and port budgets are those of the base, so the same constraints and
+chip wiring serve it, but the outline and pin positions are its own and it
+does not drop into the base's slot. The distributor hands TU ``t`` to lane
+``t mod 4``. Its figures come from the whole sign-off run of
+``runs/020_four_lane_release.rst`` under the release bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - lanes
+     - 4
+   * - die and core
+     - 176.256 x 246.240 um (43,401 um2), 1.40 times as high as wide, long
+       edge west, frozen at 51% utilization on the first four-lane synthesis
+       (74,277 cells) and held by the sign-off goal of at most 43,402 um2
+   * - macros
+     - 12, three per lane, in four lane columns of 40.608 um east of a
+       13.824 um strip
+   * - signal routing
+     - M1 to M7, with M8 and M9 carrying only the grid. The abstract blocks
+       M1 to M9 over the whole die.
+   * - pins
+     - 220 signal pins and the supplies ``VDD`` and ``VSS``
+   * - synthesized and placed cells
+     - 74,277 and 90,404, 22,360 flops
+   * - throughput on 32x32 TUs
+     - 0.920 coefficients per cycle per lane, against a floor of 0.90
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - edge
+     - layer
+     - pins
+     - placement
+   * - west
+     - M4
+     - 185
+     - the order of ``flow/pin_order.txt``, north to south from
+       ``coef_valid`` at y = 243.564 um to ``cost_data[31]`` at 2.652 um, on
+       a pitch of 1.296 to 1.344 um
+   * - east
+     - M4
+     - 2
+     - ``clk`` at y = 123.132 um, the middle of the edge, and ``rst_n``
+       2.16 um south of it
+   * - south
+     - M5
+     - 33
+     - ``scan_en`` at x = 3.420 um, then ``scan_in[i]`` and ``scan_out[i]``
+       in pairs from chain 0 to chain 15, on a pitch of 2.832 um, up to
+       ``scan_out[15]`` at 156.108 um
+
+``make four-lane-check-pin-order`` checks the routed DEF against
+``flow/pin_order.txt``. Reset behaves as in the base (`Reset`_). Every
+flop except the two reset synchronizer flops and the 144 spare flops is a
+scan flop, in 16 chains. Chains 2, 5, 7, 10, 13 and 15 hold 1,398 flops and
+do not invert, and the other ten hold 1,397 flops and invert. The scan
+shift simulation of ``make four-lane-checks`` shifted every chain with these
+lengths and polarities.
+
+Clock
+~~~~~
+
+The port budgets count from the mean clock arrival at the registers, as in
+the base (`Clock and port budgets`_). The derivative's tree is about 60 ps
+longer than the base's, so balance the chip's tree for it separately.
+
+.. list-table:: Clock at the registers, from the ``clk`` pin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival (sign-off)
+     - 327.0 ps
+     - 242.0 ps
+     - 194.2 ps
+   * - insertion range over every clock pin, macros and gates included
+       (clock report)
+     - 289 to 393 ps
+     - 214 to 289 ps
+     - 171 to 230 ps
+   * - port registers off the mean (sign-off)
+     - 9.1 ps
+     - 7.5 ps
+     - 10.0 ps
+
+Sign-off gives 22.3 ps of skew across the registers and a worst clock slew
+of 26.2 ps at TT. The upper end of each insertion range is the clock pins
+of the macros, which the tree reaches last.
+
+Power
+~~~~~
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, as in the base.
+The static drop was judged with the bump feed points of
+``signoff/bump_sources_4lane.toml``, generated from the derivative's own M9
+straps with one bump per rail every 50 um and points every 4 um under each
+16 um pad. That gives 20 ``VDD`` bumps in four columns (centred near x =
+10.8, 59.4, 116.1 and 164.7 um) and 15 ``VSS`` bumps in three columns (near
+x = 39.2, 87.8 and 136.4 um), each column five bumps high. No ``VSS``
+column reaches the east 36 um of the die, which holds lane 3's column, and
+the worst drop of both rails lies there.
+
+.. list-table:: Power and static drop, workload run at TT, functional mode
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - power
+     - 89.3 mW
+   * - of which the macros
+     - 56.3 mW, with 3.0, 0.8 and 0.6 mW added per 256x128, 128x64 and
+       64x64 macro
+   * - of which the clock network
+     - 10.7 mW
+   * - of which the other registers and the logic
+     - 13.6 and 8.7 mW
+   * - leakage, within the above
+     - 1.7 mW
+   * - worst drop, ``VDD``
+     - 2.01% (14.1 mV) at lane 3's rate table, (172.1, 35.5) um
+   * - worst drop, ``VSS``
+     - 2.23% (15.6 mV) at the same macro
+   * - left of 3% for the chip above the bumps
+     - 0.77% (5.4 mV)
+
+If your ``VSS`` bumps can reach the east edge, the drop there falls. If
+they lie elsewhere than the file gives, the drop above no longer holds.
+
+Views
+~~~~~
+
+``make four-lane-views`` writes the views of the derivative to
+``build/four_lane/views/four`` with the same files and rules as the base's
+(`Views`_), from the derivative's own constraints. Their margin step counts
+the corners of the grade's drive and load range, ``HB1xp67_ASAP7_75t_R`` to
+``BUFx12f_ASAP7_75t_L`` into 1 to 64 fF, so every port check of the
+delivered models lies at least 2.00 ps below flat at all four corners of
+that range and at every corner of the process. At the constraints' own
+driver and load the checks lie 2.2 to 26.0 ps below flat. Outside the range
+they can read optimistic: with ``INVxp33_ASAP7_75t_R`` on every input and
+16 fF loads, input setup reads up to 9.0 ps above flat.
+``make four-lane-views-fault`` sees each view check fail on a bad view of
+the derivative. ``make four-lane-handoff`` gathers the routed database,
+DEF, GDS, synthesized and routed netlists, the views, the sign-off
+configuration with its limits and bump file, the whole run's report, the
+pin-order file, a manifest with the lane count and the hashes of the RTL
+copy that synthesis read into ``build/four_lane/handoff``.
+
+Rebuilding
+~~~~~~~~~~
+
+The derivative's RTL is a generated copy of ``rtl/`` under
+``build/four_lane/rtl`` whose top has ``LANES = 4`` as default, since
+sign-off reads the top with its defaults. ``make four-lane-layout`` builds
+the copy, synthesis and the layout, and ``make released-four-lane-check``
+compares the copy, both netlists and the DEF with the release 1.3 hashes in
+``runs/release_1_3.sha256``. ``make released-gds-check`` compares the GDS
+with its shape digest. The flow runs at eight threads (``FOUR_THREADS``),
+and the layout repeats exactly only at that count.
 
 Spare cells
 -----------
