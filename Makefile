@@ -327,3 +327,4 @@ include flow/views.mk
 include grade/grade.mk
 include four_lane/four_lane.mk
 include four_lane/views.mk
+include four_lane/hold_buffers.mk
