@@ -134,16 +134,24 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # Ports, each bus against its own budget
 # The SDC gives the outside its share as input or output delay, so the
-# slack of a port path is its margin against the block's own share:
-# 560 ps on the coefficient and level buses, 390 ps on the cost bus.
-puts "port budgets: coef and lvl 560 ps, cost 390 ps of the period"
-class "coef inputs (560 ps)" -from [get_ports {coef_valid coef_data[*] coef_first coef_last coef_cfg coef_tu_size[*] coef_qp[*] coef_lambda_idx[*]}]
-class "coef_ready (560 ps)" -to [get_ports coef_ready]
-class "lvl outputs (560 ps)" -to [get_ports {lvl_valid lvl_data[*] lvl_first lvl_last lvl_tu_size[*] lvl_last_pos[*]}]
-class "lvl_ready (560 ps)" -from [get_ports lvl_ready]
-class "cost outputs (390 ps)" -to [get_ports {cost_data[*] cost_status}]
-class "cost_valid (390 ps)" -to [get_ports cost_valid]
-class "cost_ready (390 ps)" -from [get_ports cost_ready]
+# slack of a port path is its margin against the block's own share, the
+# period less the outside budget (560 and 390 ps at 1 GHz).
+foreach name {coef_budget lvl_budget cost_budget} {
+    if {![info exists ::$name]} {
+        error "trial report: the constraints set no $name"
+    }
+}
+set coef_share [format %.0f [expr {$period - $::coef_budget}]]
+set lvl_share [format %.0f [expr {$period - $::lvl_budget}]]
+set cost_share [format %.0f [expr {$period - $::cost_budget}]]
+puts "port budgets: coef $coef_share ps, lvl $lvl_share ps, cost $cost_share ps of the period"
+class "coef inputs ($coef_share ps)" -from [get_ports {coef_valid coef_data[*] coef_first coef_last coef_cfg coef_tu_size[*] coef_qp[*] coef_lambda_idx[*]}]
+class "coef_ready ($coef_share ps)" -to [get_ports coef_ready]
+class "lvl outputs ($lvl_share ps)" -to [get_ports {lvl_valid lvl_data[*] lvl_first lvl_last lvl_tu_size[*] lvl_last_pos[*]}]
+class "lvl_ready ($lvl_share ps)" -from [get_ports lvl_ready]
+class "cost outputs ($cost_share ps)" -to [get_ports {cost_data[*] cost_status}]
+class "cost_valid ($cost_share ps)" -to [get_ports cost_valid]
+class "cost_ready ($cost_share ps)" -from [get_ports cost_ready]
 
 # Macros
 set macros {}

@@ -273,7 +273,11 @@ holds no row.
 
 Port slack per bus, by the flow's timer on the extracted layout at SS
 (``make four-lane-report FOUR_REPORT_STAGE=6_final``), against the block's
-share of the period:
+share of the period. The report script wrote the 1 GHz grade's shares
+(560 and 390 ps) into its labels. The slacks are against the derivative's
+own shares, 671 ps on the coefficient and level buses and 501 ps on the
+cost bus, and the script now takes the labels from the constraints
+(``runs/020_four_lane_release.rst``):
 
 .. code-block:: text
 
