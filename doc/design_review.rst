@@ -510,3 +510,94 @@ Findings of the derivative's first pass
      - Watchdogs scale with the lane count (106,666 cycles at four lanes),
        and stay as they were at three.
      - Every run at four lanes, 36% or more of headroom.
+
+Release 1.3 of the four-lane derivative
+---------------------------------------
+
+Bringing the derivative under the release bars, with views and a hand-off,
+found the points below. The figures come from
+``runs/020_four_lane_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The derivative's RTL exists only as a generated copy of ``rtl/``
+       with ``LANES = 4``, so a rebuild from a changed ``rtl/`` or a copy
+       with another lane count would not be told apart from the released
+       derivative, and the hand-off could not name its exact sources.
+     - medium
+     - Every file of the copy is hashed with the synthesized and routed
+       netlists and the DEF in ``runs/release_1_3.sha256``, and the GDS in
+       a shape digest. The check also fails on a file in the copy that the
+       hashes do not name. The hand-off lists the RTL files that synthesis
+       read with their sha256.
+     - ``make released-four-lane-check`` in ``make signoff``; its fault
+       (the copy's top at three lanes fails on that file alone);
+       ``make four-lane-handoff``.
+   * - R3-2
+     - The hold-buffer count of the first pass (7,808) left out three
+       repair passes. There are 8,209, 9.08% of the placed cells, and 61%
+       of them serve SRAM inputs, whose hold time comes from typical-only
+       views.
+     - low
+     - The count, their class and unit, and the hold slack without them
+       (-42.5 ps at FF on a placement estimate, 1,271 endpoints below 0 ps)
+       are reported. No buffer was removed.
+     - ``make four-lane-hold-buffers`` and its fault target.
+   * - R3-3
+     - Hold at FF is +7.5 ps on a scan path with no cell between an SLVT
+       launch flop and the next scan input, because the flow's hold repair
+       stops 3 ps above the 8 ps uncertainty.
+     - low
+     - None for this release. A larger repair margin (about 8,500 buffers
+       at 8 ps on the base) or keeping such launch flops out of SLVT would
+       raise it.
+     - Sign-off's hold items at every corner.
+   * - R3-4
+     - Setup at SS is +29.8 ps on a trellis rate product, 63% of its
+       1,012 ps in a carry chain of full adders and majority gates; the
+       quantizer's partial products and the group decision are as close.
+     - low
+     - None for this release. A shorter adder or a pipeline stage in the
+       rate term would raise it, both RTL changes.
+     - Sign-off's setup items; ``make four-lane-report
+       FOUR_REPORT_STAGE=6_final``.
+   * - R3-5
+     - Throughput is 0.920 against 0.9, limited by the fill's lost cycles
+       at the buffer's port (D4-F3).
+     - low
+     - None for this release. More fill staging or a fill port of its own
+       would raise it, an RTL change.
+     - ``test=workload`` at four lanes and sign-off's goal.
+   * - R3-6
+     - The trial report labelled every bus of the derivative with the
+       1 GHz grade's share of the period (560 and 390 ps), while its slacks
+       were against 671 and 501 ps.
+     - low
+     - The report takes each share from the period and the constraints'
+       outside budgets, and stops if a budget is missing.
+     - ``make four-lane-report`` and ``make grade-report`` on the routed
+       layouts (671/501 and 560/390 ps).
+   * - R3-7
+     - The view check compared pins with the DEF but not the abstract's
+       obstructions, so an abstract open on a signal layer would pass.
+     - low
+     - ``scripts/check_views.py`` fails unless M1 to M7 are all blocked
+       and both supply pins have shapes.
+     - ``make check-views`` on every configuration's views;
+       ``check-views-fault-obstruction``.
+   * - R3-8
+     - Outside their drive and load range the derivative's models can read
+       optimistic, by up to 9.0 ps on input setup with
+       ``INVxp33_ASAP7_75t_R`` drivers.
+     - low
+     - The range is stated in the integration notes, with the advice to
+       keep that margin or time flat outside it.
+     - ``make four-lane-views`` (range) and ``four-lane-views-fault``.

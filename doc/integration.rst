@@ -632,7 +632,9 @@ delivered models lies at least 2.00 ps below flat at all four corners of
 that range and at every corner of the process. At the constraints' own
 driver and load the checks lie 2.2 to 26.0 ps below flat. Outside the range
 they can read optimistic: with ``INVxp33_ASAP7_75t_R`` on every input and
-16 fF loads, input setup reads up to 9.0 ps above flat.
+16 fF loads, input setup reads up to 9.0 ps above flat. If your drivers or
+loads lie outside the range, keep that margin at the top or time the ports
+flat with the block's netlist and SPEF.
 ``make four-lane-views-fault`` sees each view check fail on a bad view of
 the derivative. ``make four-lane-handoff`` gathers the routed database,
 DEF, GDS, synthesized and routed netlists, the views, the sign-off

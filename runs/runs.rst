@@ -321,3 +321,14 @@ blank cell was not recorded by that run.
      - 15,652 (routed, derivative)
      - 43,401
      - ``019_signoff_four_configurations.rst``
+   * - four-lane derivative under the release bars, with die-area goal
+     - whole sign-off ``--release``, PASS
+     - +29.8 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 90,404 (placed)
+     - 15,652 (routed)
+     - 43,401
+     - ``020_four_lane_release.rst``
