@@ -1043,7 +1043,8 @@ but these items.
      - 74,277, of which 22,360 flops; the planned size is 150,000
    * - outline
      - 176.256 x 246.240 um, 43,401 um2 (ratio 1.397), 51.15% planned on
-       the first synthesis, frozen
+       the first synthesis, frozen, and held by a goal of at most
+       43,402 um2 in the derivative's locked limits
    * - floorplan
      - the base's column plan in four columns of 40.608 um east of a
        13.824 um west strip, lane 0 nearest it
