@@ -51,14 +51,20 @@ RELEASED_GDS_MOVE = import sys, klayout.db as db; \
 	print(f"moving {shape} on {sys.argv[3]} by 1 dbu"); \
 	shape.transform(db.Trans(1, 0)); layout.write(sys.argv[2])
 
-# Move one shape in a copy of the base GDS and expect the check to fail on
+# Move one shape in a copy of a released GDS, the base's unless
+# RELEASED_GDS_FAULT names another entry, and expect the check to fail on
 # that layer alone
+RELEASED_GDS_FAULT ?= release_1_1_base:flow/8_eco.gds
+released_gds_fault_name = $(firstword $(subst :, ,$(RELEASED_GDS_FAULT)))
+released_gds_fault_path = $(lastword $(subst :, ,$(RELEASED_GDS_FAULT)))
+
 released-gds-check-fault:
-	@echo "== released GDS check with one shape moved on $(RELEASED_GDS_FAULT_LAYER)"
+	@echo "== released GDS check of build/$(released_gds_fault_path) with one shape moved on $(RELEASED_GDS_FAULT_LAYER)"
+	rm -rf $(RELEASED_GDS_DIR)/fault
 	mkdir -p $(RELEASED_GDS_DIR)/fault
-	$(KLAYOUT_PYTHON) -c '$(RELEASED_GDS_MOVE)' build/flow/8_eco.gds $(RELEASED_GDS_DIR)/fault/8_eco.gds \
+	$(KLAYOUT_PYTHON) -c '$(RELEASED_GDS_MOVE)' build/$(released_gds_fault_path) $(RELEASED_GDS_DIR)/fault/moved.gds \
 		$(RELEASED_GDS_FAULT_LAYER)
-	! $(GDS_DIGEST) $(RELEASED_GDS_DIR)/fault/8_eco.gds --check runs/release_1_1_base_gds.digest \
+	! $(GDS_DIGEST) $(RELEASED_GDS_DIR)/fault/moved.gds --check runs/$(released_gds_fault_name)_gds.digest \
 		| tee $(RELEASED_GDS_DIR)/fault/check.log
 	grep '^FAIL  $(RELEASED_GDS_FAULT_LAYER):' $(RELEASED_GDS_DIR)/fault/check.log
 	[ "$$(grep -c '^FAIL  ' $(RELEASED_GDS_DIR)/fault/check.log)" -eq 1 ]
