@@ -332,3 +332,14 @@ blank cell was not recorded by that run.
      - 15,652 (routed)
      - 43,401
      - ``020_four_lane_release.rst``
+   * - release 1.3 from a fresh clone, all four configurations
+     - ``make signoff --release``, all four PASS
+     - +29.8 (sign-off, derivative)
+     - 0
+     - +7.5 (sign-off, derivative)
+     - 0
+     - 0
+     - 90,404 (placed, derivative)
+     - 15,652 (routed, derivative)
+     - 43,401
+     - ``021_release_1_3.rst``
