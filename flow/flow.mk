@@ -103,6 +103,11 @@ SCRIPT_FINAL ?= $(FLOW_DIR)/final.tcl
 SCRIPT_PDN_INPUTS ?=
 SCRIPT_PLACE_INPUTS ?=
 SCRIPT_CTS_INPUTS ?=
+SCRIPT_ROUTE_INPUTS ?=
+SCRIPT_FINAL_INPUTS ?=
+# Placement of another configuration in the same frame to start from, as a
+# path without its .odb or .def; the stages before it are then not built
+START_PLACE ?=
 # Settings of such a configuration, added to its stamps only when given
 STAGE_EXTRA ?=
 
@@ -150,17 +155,22 @@ $(FLOW_RESULTS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 $(FLOW_RESULTS)/2_pdn.sha: $(FLOW_RESULTS)/1_floorplan.sha FORCE
 	$(call stage_stamp,$< $(SCRIPT_PDN) $(SCRIPT_PDN_INPUTS))
 
+ifeq ($(START_PLACE),)
 $(FLOW_RESULTS)/3_place.sha: $(FLOW_RESULTS)/2_pdn.sha FORCE
 	$(call stage_stamp,$< $(SCRIPT_PLACE) $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/scan_stitch.tcl $(SCRIPT_PLACE_INPUTS))
+else
+$(FLOW_RESULTS)/3_place.sha: $(START_PLACE).odb FORCE
+	$(call stage_stamp,$(START_PLACE).odb $(START_PLACE).def)
+endif
 
 $(FLOW_RESULTS)/4_cts.sha: $(FLOW_RESULTS)/3_place.sha FORCE
 	$(call stage_stamp,$< $(SCRIPT_CTS) $(SCRIPT_CTS_INPUTS))
 
 $(FLOW_RESULTS)/5_route.sha: $(FLOW_RESULTS)/4_cts.sha FORCE
-	$(call stage_stamp,$< $(SCRIPT_ROUTE))
+	$(call stage_stamp,$< $(SCRIPT_ROUTE) $(SCRIPT_ROUTE_INPUTS))
 
 $(FLOW_RESULTS)/6_final.sha: $(FLOW_RESULTS)/5_route.sha FORCE
-	$(call stage_stamp,$< $(SCRIPT_FINAL))
+	$(call stage_stamp,$< $(SCRIPT_FINAL) $(SCRIPT_FINAL_INPUTS))
 
 $(FLOW_RESULTS)/7_spares.sha: $(FLOW_RESULTS)/6_final.sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS))
@@ -183,9 +193,16 @@ $(FLOW_RESULTS)/2_pdn.odb: $(FLOW_RESULTS)/2_pdn.sha $(FLOW_RESULTS)/1_floorplan
 	@echo "== power grid"
 	$(call FLOW_STAGE,1_floorplan,2_pdn,$(SCRIPT_PDN))
 
+ifeq ($(START_PLACE),)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.sha $(FLOW_RESULTS)/2_pdn.odb
 	@echo "== placement"
 	$(call FLOW_STAGE,2_pdn,3_place,$(SCRIPT_PLACE))
+else
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.sha
+	@echo "== placement taken from $(START_PLACE)"
+	cp $(START_PLACE).odb $@
+	cp $(START_PLACE).def $(FLOW_RESULTS)/3_place.def
+endif
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.sha $(FLOW_RESULTS)/3_place.odb
 	@echo "== clock tree"
