@@ -167,3 +167,4 @@ four-lane-drop-map:
 		DROP_MAP_BOX="$(FOUR_DROP_BOX)" DROP_MAP_OUT=$(FOUR_DIR)/pins/drop_map.png
 # Bench at four lanes
 include four_lane/bench.mk
+include four_lane/hold_difference.mk

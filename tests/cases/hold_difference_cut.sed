@@ -1,0 +1,2 @@
+# deliberate test bug: the session lost the end of its last line
+$s/,[^,]*,[^,]*$//
