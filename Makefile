@@ -208,6 +208,7 @@ SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The four-lane derivative is judged by its own configuration, with flags of its own.
 FOUR_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory synth-fixed
@@ -215,9 +216,11 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory final-synth-fixed
 	$(MAKE) --no-print-directory grade-layout
 	$(MAKE) --no-print-directory four-lane-layout
-	@echo "== sign-off of both revisions, the 1 GHz grade and the four-lane derivative"
+	$(MAKE) --no-print-directory recovered-layout
+	@echo "== sign-off of both revisions, the 1 GHz grade and both layouts of the four-lane derivative"
 	@failed=""; \
-	for check in released-check released-grade-check released-four-lane-check released-gds-check; do \
+	for check in released-check released-grade-check released-four-lane-check released-recovered-check \
+	    released-gds-check; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
@@ -233,8 +236,10 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	$(SIGNOFF) run $(FOUR_CONFIG) $(FOUR_SIGNOFF_FLAGS) || failed="$$failed signoff-four-lane"; \
 	$(MAKE) --no-print-directory four-lane-checks || failed="$$failed four-lane-checks"; \
+	$(SIGNOFF) run $(RECOVERED_CONFIG) $(RECOVERED_SIGNOFF_FLAGS) || failed="$$failed signoff-recovered"; \
+	$(MAKE) --no-print-directory recovered-checks || failed="$$failed recovered-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command passed or stayed open on its pending rows on all four configurations, and every own check ran without a failure"
+	echo "signoff: the command passed or stayed open on its pending rows on all five configurations, and every own check ran without a failure"
 
 # Released layouts
 # The 1.1 netlists and DEFs must rebuild byte for byte from a fresh clone.
@@ -292,6 +297,7 @@ ci: signoff-design
 	$(MAKE) flow-check
 	$(MAKE) ci-grade
 	$(MAKE) ci-four-lane
+	$(MAKE) ci-recovered
 	@echo "ci: every step passed"
 
 # Four-state check of the control outputs after reset
@@ -328,3 +334,4 @@ include grade/grade.mk
 include four_lane/four_lane.mk
 include four_lane/views.mk
 include four_lane/hold_buffers.mk
+include recovered/recovered.mk

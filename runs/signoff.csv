@@ -55,3 +55,17 @@ brocket_rdoq_4lane,setup_slack_ns,0.029849
 brocket_rdoq_4lane,synth_cells,74277
 brocket_rdoq_4lane,timed_endpoints,94362
 brocket_rdoq_4lane,wire_length_um,547132
+brocket_rdoq_4lane-recovered,bench_lane_throughput,0.92
+brocket_rdoq_4lane-recovered,cell_area_um2,15022
+brocket_rdoq_4lane-recovered,core_area_um2,43401.3
+brocket_rdoq_4lane-recovered,die_area_um2,43401.3
+brocket_rdoq_4lane-recovered,excepted_endpoints,4
+brocket_rdoq_4lane-recovered,exceptions,4
+brocket_rdoq_4lane-recovered,hold_slack_ns,0.005648
+brocket_rdoq_4lane-recovered,max_delays_ns,1.111
+brocket_rdoq_4lane-recovered,period_ns,1.111
+brocket_rdoq_4lane-recovered,power_mw,87.2248
+brocket_rdoq_4lane-recovered,setup_slack_ns,0.048677
+brocket_rdoq_4lane-recovered,synth_cells,74277
+brocket_rdoq_4lane-recovered,timed_endpoints,94362
+brocket_rdoq_4lane-recovered,wire_length_um,549730

@@ -10,7 +10,8 @@ GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py
 
 # Layouts as digest name and GDS path below the build folder
 RELEASED_GDS := release_1_1_base:flow/8_eco.gds release_1_1_final:final/flow/8_eco.gds \
-	release_1_2_grade:grade/flow/6_final.gds release_1_3_four_lane:four_lane/flow/6_final.gds
+	release_1_2_grade:grade/flow/6_final.gds release_1_3_four_lane:four_lane/flow/6_final.gds \
+	release_1_4_recovered:four_lane_recovered/flow/6_final.gds
 
 RELEASED_GRADE_HASHES := runs/release_1_2.sha256
 RELEASED_GRADE_FILES := grade/synth/$(TOP).v grade/flow/6_final.v grade/flow/6_final.def
@@ -136,3 +137,38 @@ released-four-lane-check-fault:
 	[ "$$(grep -c ': FAILED$$' $(RELEASED_GDS_DIR)/four_fault/check.log)" -eq 1 ]
 	grep ': FAILED$$' $(RELEASED_GDS_DIR)/four_fault/check.log
 	@echo "released-four-lane-check-fault: the copy with three lanes was found"
+
+# Netlists and DEF of the recovered derivative
+# Its RTL copy and synthesized netlist are release 1.3's, which
+# released-four-lane-check covers; the synthesized netlist is hashed here
+# again so that the release 1.4 record stands alone.
+RELEASED_RECOVERED_HASHES := runs/release_1_4.sha256
+RELEASED_RECOVERED_FILES := four_lane/synth/$(TOP).v four_lane_recovered/flow/6_final.v four_lane_recovered/flow/6_final.def
+
+.PHONY: released-recovered-record released-recovered-check released-recovered-check-fault
+
+released-recovered-record:
+	{ echo "# sha256 of the release 1.4 recovered derivative's netlists and DEF, written by make released-recovered-record"; \
+	  sha256sum $(addprefix $(RELEASED_BUILD)/,$(RELEASED_RECOVERED_FILES)) | sed 's|  $(RELEASED_BUILD)/|  build/|'; } \
+		> $(RELEASED_RECOVERED_HASHES).new
+	mv $(RELEASED_RECOVERED_HASHES).new $(RELEASED_RECOVERED_HASHES)
+
+released-recovered-check:
+	@echo "== rebuilt 1.4 recovered netlists and DEF against $(RELEASED_RECOVERED_HASHES)"
+	[ "$$(grep -vc '^#' $(RELEASED_RECOVERED_HASHES))" -eq 3 ]
+	grep -v '^#' $(RELEASED_RECOVERED_HASHES) | sha256sum --strict -c -
+
+# Change one line of a copy of the recovered DEF and expect the check to fail
+released-recovered-check-fault:
+	@echo "== rebuilt 1.4 recovered check with one DEF line changed"
+	mkdir -p $(RELEASED_GDS_DIR)/recovered_fault
+	sed '0,/^ *- /s/^ *- /- changed_/' build/four_lane_recovered/flow/6_final.def \
+		> $(RELEASED_GDS_DIR)/recovered_fault/6_final.def
+	! cmp -s build/four_lane_recovered/flow/6_final.def $(RELEASED_GDS_DIR)/recovered_fault/6_final.def
+	grep -v '^#' $(RELEASED_RECOVERED_HASHES) \
+		| sed 's|build/four_lane_recovered/flow/6_final.def|$(RELEASED_GDS_DIR)/recovered_fault/6_final.def|' \
+		> $(RELEASED_GDS_DIR)/recovered_fault/hashes.txt
+	! sha256sum --strict -c $(RELEASED_GDS_DIR)/recovered_fault/hashes.txt > $(RELEASED_GDS_DIR)/recovered_fault/check.log 2>&1
+	[ "$$(grep -c ': FAILED$$' $(RELEASED_GDS_DIR)/recovered_fault/check.log)" -eq 1 ]
+	grep ': FAILED$$' $(RELEASED_GDS_DIR)/recovered_fault/check.log
+	@echo "released-recovered-check-fault: the changed DEF was found"
