@@ -56,6 +56,10 @@ VIEWS_FAULT_REVISION ?= base
 VIEWS_FAULT_SDC_FILES ?= $(SDC_FILES)
 VIEWS_FAULT_BUDGET_SOURCE ?= constraints/$(TOP).sdc
 
+# Line of the manifest that names the layout, for a configuration whose
+# netlist and outline are another's; none when empty
+HANDOFF_LAYOUT ?=
+
 VIEWS_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 
@@ -213,6 +217,7 @@ $(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib $(VIEWS_DIR)/
 		$(call margin_range_files,$(1),flat raw,%)
 	@echo "== views-$(1): timing model at $$* with $(VIEWS_LIBERTY_MARGIN) ps margin over the flat layout"
 	python3 scripts/liberty_margin.py --model $$< --margin $(VIEWS_LIBERTY_MARGIN) \
+		$(if $(VIEWS_EARLY_DERATE_$(1)),--early-derate $(VIEWS_EARLY_DERATE_$(1))) \
 		--flat $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/flat_$$*_$(mode).txt) \
 		$(call margin_range_files,$(1),flat,$$*) \
 		--raw $(foreach mode,$(WRAPPER_MODES),$(VIEWS_DIR)/$(1)/wrapper/raw_$$*_$(mode).txt) \
@@ -222,7 +227,7 @@ $(VIEWS_DIR)/$(1)/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/raw/$(TOP)_%.lib $(VIEWS_DIR)/
 # Stamp of the range that the margin step counts
 $(VIEWS_DIR)/$(1)/range.sha: FORCE
 	@mkdir -p $$(@D)
-	@echo "$(if $(VIEWS_RANGE_$(1)),$(WRAPPER_RANGE_POINTS),none)" > $$@.new
+	@echo "$(if $(VIEWS_RANGE_$(1)),$(WRAPPER_RANGE_POINTS),none)$(if $(VIEWS_EARLY_DERATE_$(1)), early derate $(VIEWS_EARLY_DERATE_$(1)))" > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "== inputs changed: $$@"; fi
 
 # Port timing of the delivered models in a wrapper
@@ -411,6 +416,7 @@ handoff: $(addprefix handoff-,$(VIEWS_REVISIONS))
 	    echo "lanes     $(LANES)"; \
 	    echo "outline   $$outline"; \
 	    echo "commit    $$(git rev-parse HEAD)"; \
+	    $(if $(HANDOFF_LAYOUT),echo "layout    $(HANDOFF_LAYOUT)";) \
 	    printf "$$runs"; \
 	} > $(HANDOFF_DIR)/manifest.txt
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -147,3 +147,5 @@ recovered-hold-buffers-fault:
 	$(RECOVERED_HOLD_REPORT) four-lane-hold-buffers-fault
 
 include recovered/compare.mk
+include recovered/views.mk
+include recovered/sram_report.mk

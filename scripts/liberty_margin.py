@@ -183,7 +183,7 @@ def case_name(path, home):
     return path.stem if path.parent == home else f"{path.parent.name}/{path.stem}"
 
 
-def needed_shifts(pins, flats, raws, margin):
+def needed_shifts(pins, flats, raws, margin, early_derate=1.0):
     """{(pin, arc): shift in ps}, and the rows of the shift table."""
     shifts, rows, problems = {}, [], []
     home = Path(flats[0][0]).parent
@@ -220,7 +220,11 @@ def needed_shifts(pins, flats, raws, margin):
             if direction == "output" and not {"early", "late"} <= arcs:
                 problems.append(f"{port} {check}: early and late clock-to-output share one arc")
                 continue
-            shift = math.ceil(worst[0] * 100 - 1e-6) / 100
+            need = worst[0]
+            # Undo the early derate that the constraints put on a moved early arc
+            if arc == "early":
+                need /= early_derate
+            shift = math.ceil(need * 100 - 1e-6) / 100
             shifts[(port, arc)] = shift
             rows.append((port, direction, check, arc, shift, case_name(worst[1], home), worst[2], worst[3]))
     return shifts, rows, problems
@@ -235,7 +239,11 @@ def main():
     parser.add_argument("--margin", required=True, type=float, help="extra pessimism in ps")
     parser.add_argument("--shifts", required=True, type=Path, help="table of the moved arcs")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--early-derate", type=float, default=1.0,
+                        help="cell delay derate that the constraints put on early clock-to-output arcs")
     args = parser.parse_args()
+    if not 0.5 <= args.early_derate <= 1.0:
+        fail(f"--early-derate {args.early_derate:g} is outside 0.5 to 1")
     if len(args.flat) != len(args.raw):
         fail("--flat and --raw must name the same modes")
 
@@ -251,7 +259,7 @@ def main():
     raws = [(path, read_slacks(path)) for path in args.raw]
 
     # Find how far each arc must move
-    shifts, rows, problems = needed_shifts(pins, flats, raws, args.margin)
+    shifts, rows, problems = needed_shifts(pins, flats, raws, args.margin, args.early_derate)
     for problem in problems:
         say(f"  {problem}")
     if problems:
@@ -278,6 +286,9 @@ def main():
         f"   the flat layout in the wrapper timing was moved to {args.margin:g} ps on its",
         "   pessimistic side, at every corner and mode. */",
     ]
+    if args.early_derate != 1.0:
+        header[-1] = header[-1].replace(" */", "")
+        header += [f"   Early clock-to-output arcs moved 1/{args.early_derate:g} as far, to undo their derate. */"]
     points = sorted({Path(path).parent.name for path in args.flat} - {Path(args.flat[0]).parent.name})
     if points:
         header[-1] = header[-1].replace(" */", "")

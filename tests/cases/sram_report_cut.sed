@@ -1,0 +1,2 @@
+# deliberate test bug: the session stopped before its last row
+$d
