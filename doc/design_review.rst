@@ -601,3 +601,122 @@ found the points below. The figures come from
      - The range is stated in the integration notes, with the advice to
        keep that margin or time flat outside it.
      - ``make four-lane-views`` (range) and ``four-lane-views-fault``.
+
+Review of the derivative's hold and power recovery plan
+-------------------------------------------------------
+
+The plan to rebuild the derivative's clock tree and repair in release 1.3's
+frame was reviewed before work on it started. Each finding below has the
+run or check that covers it. The figures come from
+``runs/022_recovered_layout.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HR-01
+     - Built as a setting of the derivative's own configuration, the new
+       layout would no longer match release 1.3's hashes, digest and
+       record, and new goals in the locked limits would fail 1.3.
+     - high
+     - A configuration of its own, ``brocket_rdoq_4lane-recovered``, in
+       ``build/four_lane_recovered``, started from a copy of 1.3's
+       placement, with a ``[frozen]`` table against it, its own goals,
+       record rows, views, hand-off and 1.4 hashes. 1.3 stays in ``make
+       signoff`` with its released checks, and the stamps of every released
+       layout are unchanged.
+     - ``make signoff`` with all five configurations; released-check,
+       released-grade-check, released-four-lane-check and the GDS digests;
+       the variant's ``frozen`` item and ``make recovered-compare`` with its
+       fault target.
+   * - HR-02
+     - A single hold repair that stops at the flow's 3 ps leaves no room
+       for the flow reading hold better than sign-off.
+     - high
+     - The difference was measured on 1.3's routed layout: at most 2.0 ps
+       at SS and 5.0 ps at FF over the endpoints below 30 ps (SRAM inputs
+       set it; flops at most 3.4 ps), and none at TT. The repair runs once
+       after detailed routing, on extraction read for each corner, to
+       8 ps, and a later pass would run only for an end below 5 ps.
+     - ``make four-lane-hold-difference``; sign-off's hold items (+5.6 ps
+       at FF, +10.7 ps at TT, +13.6 ps at SS).
+   * - HR-03
+     - Nothing held setup at +25 ps, since the flow repaired setup to 0 ps.
+     - medium
+     - The variant repairs setup to 25 ps at the tree and on global
+       routes, with SLVT swaps allowed (8.3% SLVT).
+     - Sign-off's setup at SS, +48.7 ps.
+   * - HR-04
+     - The macros were the last clock pins reached, so hold into them was
+       worse at SS than at FF, and a tap above a lane's gate would change
+       the netlist that the routed proofs cover.
+     - medium
+     - Each SRAM is hung below its lane's gate from the latest tree net
+       that leaves at most four inputs under a 10 ps hold aim, with setup
+       in and out and hold out above their floors, every candidate tried
+       with both corners loaded. All twelve take the first buffer below
+       the gate and are clocked 44 to 77 ps before their port registers at
+       SS and 25 to 46 ps at FF.
+     - ``make recovered-sram-report`` (per SRAM, SS, TT and FF, before and
+       after); ``make recovered-checks`` (routed netlist proved against the
+       netlist and RTL).
+   * - HR-05
+     - The 88.3 mW target had no basis.
+     - medium
+     - The basis is the removed cells' own power from run 020's
+       per-instance power (hold buffers 0.51 mW, clock tree buffers
+       9.51 mW) and the tree's sizes by level. The recovered layout draws
+       87.22 mW: clock tree buffers 7.87 mW, hold cells 0.05 mW.
+     - ``make recovered-power-share``; sign-off's power and its goal.
+
+Findings of the recovered layout
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HR-F1
+     - The router's hold repair also pads ends that already meet its
+       margin. Padding every end at 8 ps added 4,096 cells on the first
+       routed trial, for 1,716 ends below the margin.
+     - medium
+     - The repair pads only the ends that miss the margin (1,760 cells).
+     - ``make recovered-hold-buffers``; run 022's trial table.
+   * - HR-F2
+     - The margin step of the views moved early clock-to-output arcs by
+       the gap it measured, but the constraints derate those arcs by 0.95
+       for hold, so the recovered views' output hold came out only 0.41 to
+       1.18 ps below flat instead of 2.00 ps. 1.3's views moved no such
+       arc.
+     - low
+     - ``scripts/liberty_margin.py --early-derate`` moves early arcs 1/0.95
+       as far; the recovered views use it, and every other view is built
+       as before.
+     - ``make recovered-views`` (wrapper range) and a rebuild of 1.3's
+       views with equal models.
+   * - HR-F3
+     - The tree below each lane's gate is shallow, so every SRAM takes the
+       earliest tap that stays below the gate, and 148 hold cells still
+       serve SRAM write inputs (the rate tables' most).
+     - low
+     - None. A deeper earliness would need a tap above the gate.
+     - ``make recovered-sram-report``; ``make recovered-hold-buffers``.
+   * - HR-F4
+     - The tree built to a 50 ps slew aim has 49.4 ps of skew across the
+       registers (22.3 ps on 1.3), and the port registers lie up to
+       22.4 ps off the mean (10.0 ps).
+     - low
+     - None. Sign-off allows the port registers 55.6 ps, and the
+       integration notes give the new figures.
+     - Sign-off's clock items; ``make recovered-check-clock-report``.

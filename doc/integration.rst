@@ -654,6 +654,115 @@ compares the copy, both netlists and the DEF with the release 1.3 hashes in
 with its shape digest. The flow runs at eight threads (``FOUR_THREADS``),
 and the layout repeats exactly only at that count.
 
+Recovered layout
+~~~~~~~~~~~~~~~~
+
+The recovered layout (configuration ``brocket_rdoq_4lane-recovered``) is
+the derivative's netlist on release 1.3's placement, with the clock tree,
+the repairs and the routing built again by the scripts in ``recovered/``.
+Its outline, pins, pin order, scan chains, spare cells, grid and bump feed
+points are 1.3's, so everything above holds for it except the clock, the
+power and the views below. ``make recovered-compare`` shows the macros,
+grid, taps, spares and chains equal to 1.3's placement.
+
+Each SRAM is clocked through a buffer of its own from the first buffer
+below its lane's clock gate, so it runs only while its lane runs and is
+clocked before its port registers. The tree is shorter than 1.3's, so
+balance the chip's tree for this layout separately.
+
+.. list-table:: Clock of the recovered layout, from the ``clk`` pin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the registers (sign-off)
+     - 281.8 ps
+     - 205.5 ps
+     - 163.3 ps
+   * - insertion range over every clock pin, macros and gates included
+       (clock report)
+     - 189 to 333 ps
+     - 139 to 242 ps
+     - 111 to 192 ps
+   * - SRAMs before the mean of their port registers
+     - 44 to 77 ps
+     - 32 to 57 ps
+     - 25 to 46 ps
+   * - port registers off the mean, worst corner (sign-off)
+     - 22.4 ps
+     -
+     -
+
+Sign-off gives 49.4 ps of skew across the registers and a worst clock slew
+of 34.0 ps. The port registers lie within sign-off's bound of 55.6 ps, as
+in 1.3, though further from the mean (1.3: 10.0 ps).
+
+.. list-table:: Power of the recovered layout, workload run at TT, functional mode
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - power
+     - 87.2 mW
+   * - of which the macros
+     - 56.3 mW
+   * - of which the clock network
+     - 9.1 mW, 7.9 mW of it in the tree's buffers
+   * - of which the other registers and the logic
+     - 13.6 and 8.3 mW
+   * - worst drop, ``VSS``
+     - 2.22% (15.5 mV) at lane 3's rate table
+
+``make recovered-views`` writes the recovered layout's views to
+``build/four_lane_recovered/views/recovered`` with the rules, constraints
+and drive and load range of 1.3's views, and ``make recovered-views-fault``
+sees the same six faults on them. The tree moves the layout's early
+clock-to-output arcs, which the constraints derate by 0.95 for hold, so
+the margin step moves those arcs 1/0.95 as far (``--early-derate`` of
+``scripts/liberty_margin.py``). Every port check of the delivered models
+then lies at least 2.00 ps below flat at the four corners of the range, and
+2.0 to 18.4 ps below flat at the constraints' own driver and load. Outside
+the range they can read optimistic: with ``INVxp33_ASAP7_75t_R`` on every
+input and 16 fF loads, input setup reads up to 6.8 ps above flat. The LEF
+equals 1.3's.
+
+``make recovered-handoff`` gathers the same 21 files as 1.3's package into
+``build/four_lane_recovered/handoff``, under ``recovered/`` in place of
+``four/``, once the whole sign-off run's report exists. The manifest adds
+the line ``layout    clock tree, repair and routing rebuilt on the
+placement of release 1.3``, and the target fails when the DEF handed off is
+release 1.3's. ``make released-recovered-check`` compares the rebuilt
+netlists and DEF with ``runs/release_1_4.sha256``.
+
+The recovered views carry the same ``rst_n`` constraints as 1.3's.
+
+.. list-table:: ``rst_n`` in the recovered views
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content for ``rst_n``
+   * - mode constraints
+     - in both ``func`` and ``shift``, a zero input delay to ``clk``, a
+       ``set_max_delay -ignore_clock_latency`` of 1,111 ps from the pin and
+       a ``set_false_path -hold`` from the pin
+   * - timing models
+     - one ``setup_rising`` arc to ``clk``, and no hold, recovery or removal
+       arc
+   * - wrapper timing
+     - setup below flat in every mode and corner, and no hold check
+
+No hold check is given. ``rst_n`` reaches only the D pin of the first
+synchronizer flop, through one input buffer, so a change inside its hold
+window can at worst make that flop metastable, and the second flop takes
+the metastability. A hold check would also need a minimum input delay,
+which an asynchronous pin does not have. Hold ``rst_n`` low for four rising
+edges of ``clk``, as `Reset`_ says.
+
 Spare cells
 -----------
 

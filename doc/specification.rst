@@ -1078,3 +1078,48 @@ macro channels and slot mouths read within a few points of the base's at
 global route. At this width the ground bumps leave the east 36 um, lane
 3's macros, without a feed column of their own, and the drop map is read
 there.
+
+Recovered layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's derivative carries 8,209 hold buffers and a tree of BUFx12f
+at every level. Two causes account for most of them. The SRAMs were the
+last clock pins the tree reached, so their 50 ps hold time fell on every
+address, write-data and enable input, and hold was repaired three times,
+twice on estimates, with both corners loaded. The recovered layout removes
+those causes on the same netlist and placement, as a configuration of its
+own (``signoff/brocket_rdoq_4lane_recovered.toml``), and 1.3 stays as
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - plan
+   * - start
+     - 1.3's placement database before the clock tree, so netlist,
+       outline, pins, macros, grid, bumps, spares and chains are 1.3's
+   * - clock tree
+     - BUFx12f at the root; the levels between sized by load from BUFx4f
+       to BUFx12f; BUFx8 driving the register clusters at a 50 ps slew aim
+   * - SRAM clocks
+     - below the lane's gate, from the latest tree net that leaves at most
+       four inputs under a 10 ps hold aim, with setup in and out above
+       150 ps and hold out above 40 ps
+   * - setup repair
+     - at the tree and on global routes, to 25 ps, so that sign-off's
+       setup at SS stays at +25 ps or more
+   * - hold repair
+     - once, after detailed routing, on the extraction read for each
+       corner, to the flow's 3 ps plus the 5 ps by which the flow reads
+       hold better than sign-off on 1.3's layout, only at ends below that;
+       the kit's HB delay cells allowed
+   * - own goals
+     - at most 3,000 hold cells, at most 86,000 placed cells and at most
+       88.3 mW on run 020's workload; every target of the derivative still
+       met, hold at 0 ps or more at every corner and mode
+
+The 88.3 mW rests on the removed cells' own power in run 020: 0.51 mW for
+the hold buffers and 9.51 mW for the tree's buffers, of which sizing by
+level recovers more than the 1 mW asked.

@@ -343,3 +343,14 @@ blank cell was not recorded by that run.
      - 15,652 (routed, derivative)
      - 43,401
      - ``021_release_1_3.rst``
+   * - recovered layout of the four-lane derivative on 1.3's placement
+     - whole sign-off ``--record``, PASS, goals 4 of 4
+     - +48.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 84,912 (placed)
+     - 15,022 (routed)
+     - 43,401
+     - ``022_recovered_layout.rst``
