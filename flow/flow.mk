@@ -106,7 +106,9 @@ SCRIPT_CTS_INPUTS ?=
 SCRIPT_ROUTE_INPUTS ?=
 SCRIPT_FINAL_INPUTS ?=
 # Placement of another configuration in the same frame to start from, as a
-# path without its .odb or .def; the stages before it are then not built
+# path without its .odb or .def; the stages before it are then not built,
+# and the setup script and constraints that every later stage reads are
+# stamped with that placement
 START_PLACE ?=
 # Settings of such a configuration, added to its stamps only when given
 STAGE_EXTRA ?=
@@ -160,7 +162,7 @@ $(FLOW_RESULTS)/3_place.sha: $(FLOW_RESULTS)/2_pdn.sha FORCE
 	$(call stage_stamp,$< $(SCRIPT_PLACE) $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/scan_stitch.tcl $(SCRIPT_PLACE_INPUTS))
 else
 $(FLOW_RESULTS)/3_place.sha: $(START_PLACE).odb FORCE
-	$(call stage_stamp,$(START_PLACE).odb $(START_PLACE).def)
+	$(call stage_stamp,$(START_PLACE).odb $(START_PLACE).def $(FLOW_DIR)/setup.tcl $(FLOW_SDC))
 endif
 
 $(FLOW_RESULTS)/4_cts.sha: $(FLOW_RESULTS)/3_place.sha FORCE
