@@ -687,6 +687,11 @@ balance the chip's tree for this layout separately.
      - 189 to 333 ps
      - 139 to 242 ps
      - 111 to 192 ps
+   * - spread over every clock pin (clock report; 1.3: 103.9, 75.1,
+       59.0 ps)
+     - 144.1 ps
+     - 102.8 ps
+     - 81.1 ps
    * - SRAMs before the mean of their port registers
      - 44 to 77 ps
      - 32 to 57 ps

@@ -199,7 +199,95 @@ launch into it or capture from it):
      - 825.7
      - 122.1
 
-The per-SRAM tables are in ``build/four_lane_recovered/sram_report/summary.txt``.
+Per SRAM, in ps, with the clock and the registers' mean arrival midway
+between early and late, as sign-off's own (from
+``build/four_lane_recovered/sram_report/summary.txt``; ``early by`` is
+positive when the SRAM is clocked before its port registers):
+
+.. code-block:: text
+
+   SS
+   sram              layout        clock  registers  early by  setup in  hold in  setup out  hold out  count
+   lane0 coef_buf    1.3           356.2      327.4     -28.8     756.8     66.5      760.0     182.9    266
+                     recovered     224.7      273.3      48.6     748.6     61.8      835.4     112.9    266
+   lane0 cost_rec    1.3           356.3      327.2     -29.1     767.3     68.2      744.0     197.8    117
+                     recovered     222.4      273.8      51.4     755.8     64.1      834.6     110.6    117
+   lane0 rate_table  1.3           358.9      327.8     -31.2     746.6     78.5      747.6     188.4    142
+                     recovered     238.9      287.6      48.7     793.5     63.1      829.4     106.4    142
+   lane1 coef_buf    1.3           356.7      330.7     -25.9     758.1     67.8      759.7     181.0    266
+                     recovered     218.6      277.6      59.0     731.3     70.2      846.2      93.3    266
+   lane1 cost_rec    1.3           352.2      327.7     -24.4     749.4     68.8      749.0     191.3    117
+                     recovered     218.4      276.3      57.9     761.3     71.7      833.2     103.3    117
+   lane1 rate_table  1.3           352.5      327.8     -24.7     754.2     70.8      764.6     184.3    142
+                     recovered     235.4      290.1      54.7     796.6     61.9      846.3      99.7    142
+   lane2 coef_buf    1.3           361.6      327.6     -34.0     744.0     70.3      750.9     195.9    266
+                     recovered     206.0      281.6      75.6     720.3     82.9      866.7      78.3    266
+   lane2 cost_rec    1.3           356.2      326.9     -29.2     757.9     68.6      746.0     192.5    117
+                     recovered     209.5      286.7      77.3     736.6     87.7      848.9      81.1    117
+   lane2 rate_table  1.3           355.9      327.5     -28.5     759.4     72.6      756.9     189.4    142
+                     recovered     226.2      299.8      73.5     770.6     77.6      861.4      83.6    142
+   lane3 coef_buf    1.3           359.9      325.8     -34.1     727.8     69.6      747.3     188.6    266
+                     recovered     218.8      277.2      58.3     746.3     70.9      852.2     101.1    266
+   lane3 cost_rec    1.3           353.1      324.0     -29.1     734.3     69.3      759.8     192.0    117
+                     recovered     215.8      277.6      61.8     755.6     74.5      852.7     100.4    117
+   lane3 rate_table  1.3           355.4      325.8     -29.6     738.7     84.3      752.8     185.3    142
+                     recovered     232.8      276.9      44.1     781.3     60.7      832.3     111.0    142
+
+   TT
+   sram              layout        clock  registers  early by  setup in  hold in  setup out  hold out  count
+   lane0 coef_buf    1.3           263.1      244.4     -18.7     841.1     33.7      783.3     181.4    266
+                     recovered     167.9      201.4      33.5     834.6     26.7      833.0     133.0    266
+   lane0 cost_rec    1.3           263.0      244.3     -18.7     847.0     35.1      768.8     193.4    117
+                     recovered     165.4      202.8      37.3     836.7     28.7      831.0     129.5    117
+   lane0 rate_table  1.3           265.5      242.6     -22.9     834.6     39.1      769.4     188.7    142
+                     recovered     176.4      210.8      34.4     865.4     26.6      829.8     128.4    142
+   lane1 coef_buf    1.3           263.6      246.8     -16.9     842.3     34.5      782.4     180.5    266
+                     recovered     161.8      204.3      42.5     821.4     31.7      842.5     119.1    266
+   lane1 cost_rec    1.3           259.4      244.2     -15.2     834.8     35.7      772.1     189.8    117
+                     recovered     161.7      204.1      42.3     844.9     34.7      828.8     123.5    117
+   lane1 rate_table  1.3           259.5      242.8     -16.7     839.3     36.7      786.0     185.2    142
+                     recovered     173.1      212.0      38.9     869.3     26.7      842.9     125.5    142
+   lane2 coef_buf    1.3           266.9      244.0     -22.9     834.7     36.0      776.8     192.1    266
+                     recovered     150.8      205.6      54.8     813.1     43.4      859.3     106.5    266
+   lane2 cost_rec    1.3           262.4      243.9     -18.5     841.5     35.5      770.7     189.8    117
+                     recovered     154.1      210.5      56.5     826.1     46.7      840.4     108.0    117
+   lane2 rate_table  1.3           262.8      242.6     -20.1     845.3     37.4      779.3     189.2    142
+                     recovered     165.3      218.5      53.3     849.0     38.9      853.7     112.8    142
+   lane3 coef_buf    1.3           265.4      241.6     -23.7     822.8     35.2      773.9     187.6    266
+                     recovered     162.0      203.0      41.0     832.7     32.5      846.4     121.5    266
+   lane3 cost_rec    1.3           259.7      240.9     -18.8     825.0     35.7      782.4     189.8    117
+                     recovered     158.9      204.2      45.3     839.6     36.1      847.0     122.0    117
+   lane3 rate_table  1.3           261.5      239.9     -21.6     829.3     44.5      775.3     187.8    142
+                     recovered     170.3      202.3      32.0     856.5     26.3      831.1     133.6    142
+
+   FF
+   sram              layout        clock  registers  early by  setup in  hold in  setup out  hold out  count
+   lane0 coef_buf    1.3           210.7      197.6     -13.1     887.4     13.8      795.7     180.2    266
+                     recovered     136.0      161.6      25.6     884.2      6.5      831.0     144.8    266
+   lane0 cost_rec    1.3           210.5      197.6     -12.9     890.7     14.6      782.4     189.2    117
+                     recovered     133.6      163.3      29.7     883.1      8.5      828.5     140.8    117
+   lane0 rate_table  1.3           212.7      194.6     -18.1     883.1     15.5      781.4     188.6    142
+                     recovered     141.5      168.1      26.6     907.5      5.6      829.7     140.7    142
+   lane1 coef_buf    1.3           211.5      199.7     -11.8     891.1     14.4      794.0     181.7    266
+                     recovered     130.0      163.7      33.7     873.6      9.4      839.5     134.4    266
+   lane1 cost_rec    1.3           207.4      197.4     -10.0     883.2     14.6      784.4     186.7    117
+                     recovered     130.0      163.9      33.9     892.6     13.4      825.7     135.4    117
+   lane1 rate_table  1.3           207.2      195.1     -12.1     887.1     15.7      796.7     185.6    142
+                     recovered     138.3      168.5      30.2     910.5      6.3      840.0     137.7    142
+   lane2 coef_buf    1.3           213.3      196.8     -16.5     884.3     14.4      790.3     188.4    266
+                     recovered     119.9      163.9      44.0     865.3     20.6      853.9     122.1    266
+   lane2 cost_rec    1.3           209.3      196.8     -12.5     888.0     14.6      783.7     186.9    117
+                     recovered     123.0      168.6      45.6     872.4     23.3      834.9     122.9    117
+   lane2 rate_table  1.3           210.0      194.5     -15.5     893.0     15.6      790.8     188.0    142
+                     recovered     131.3      173.7      42.4     893.4     16.7      849.1     126.9    142
+   lane3 coef_buf    1.3           212.4      194.7     -17.7     875.8     14.3      787.9     186.2    266
+                     recovered     130.3      162.0      31.7     882.8     10.6      842.3     134.3    266
+   lane3 cost_rec    1.3           207.7      194.5     -13.2     876.0     15.4      794.1     186.7    117
+                     recovered     127.5      163.4      36.0     888.1     13.7      843.0     135.1    117
+   lane3 rate_table  1.3           209.1      191.7     -17.3     881.4     20.0      787.0     188.0    142
+                     recovered     135.8      161.1      25.3     901.0      6.4      829.8     145.3    142
+
+
 The hold slacks into the SRAMs include the hold cells of each layout: 1.3's
 5,043 buffers on SRAM inputs against 148 cells now.
 
