@@ -572,7 +572,13 @@ layout: the floorplan and scan check, the scan shift through all 16 chains,
 the SLVT share (8.3%), the clock report at every corner and mode, the
 routed netlist proved against the synthesized netlist (50,165 compare
 points) and its outputs against the RTL (1,548 points), the spare flops'
-clocks, the spares' reach (18.4 um at most) and the pin order.
+clocks, the spares' reach (18.4 um at most) and the pin order. Their
+fault targets (``make recovered-check-NAME-fault`` for the clock report,
+the routed-netlist proof, the floorplan's spares, the pin order, the scan
+shift with and without a spare on a chain, the spare clocks and the
+spares' reach), those of the compare, the hold-cell, SRAM and power
+reports, and ``make four-lane-hold-difference-fault`` all failed on their
+bad inputs as they should.
 
 The layout picture, ``doc/images/layout_four_lane_recovered.png``, is
 drawn by ``flow/unit_picture.py`` from this layout's DEF; the placement is

@@ -354,3 +354,14 @@ blank cell was not recorded by that run.
      - 15,022 (routed)
      - 43,401
      - ``022_recovered_layout.rst``
+   * - release 1.4 from a fresh clone, all five configurations
+     - ``make signoff --release``, all five PASS
+     - +48.7 (sign-off, recovered)
+     - 0
+     - +5.6 (sign-off, recovered)
+     - 0
+     - 0
+     - 84,912 (placed, recovered)
+     - 15,022 (routed, recovered)
+     - 43,401
+     - ``023_release_1_4.rst``
