@@ -63,10 +63,12 @@ $(FINAL_DEF): $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb ;
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is
 # redone when an input's content changes and not when only its date does.
+# Each make writes its own temporary file, so that makes running side by side
+# can stamp the same inputs.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(1)"; sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+	@new=$@.new.$$$$; { echo "$(1)"; sha256sum $(2); } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "== inputs changed: $@"; fi
 endef
 
 .PHONY: FORCE

@@ -144,10 +144,13 @@ $(shell mkdir -p $(FLOW_RESULTS))
 STAGE_PATHS = FLOW_RESULTS FLOW_REPORTS FLOW_LOGS FLOW_STAGE FLOW_SETUP
 STAGE_SETTINGS = $(foreach name,$(sort $(filter-out $(STAGE_PATHS),$(filter FLOW_% FLOOR_% SCAN_% PLACE_% CTS_% HOLD_% SETUP_% ROUTE_%,$(.VARIABLES)))),$(name)=$($(name)))
 
+# The temporary file carries the make's process number, so that makes
+# running side by side can stamp the same stage.
+STAMP_SUFFIX := .new.$(shell echo $$PPID)
 define stage_stamp
-	$(file >$@.new,$(STAGE_SETTINGS)$(if $(2), $(2))$(if $(STAGE_EXTRA), $(STAGE_EXTRA)))
-	@sha256sum $(1) >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== inputs changed: $@"; fi
+	$(file >$@$(STAMP_SUFFIX),$(STAGE_SETTINGS)$(if $(2), $(2))$(if $(STAGE_EXTRA), $(STAGE_EXTRA)))
+	@sha256sum $(1) >> $@$(STAMP_SUFFIX)
+	@if cmp -s $@$(STAMP_SUFFIX) $@; then rm $@$(STAMP_SUFFIX); else mv $@$(STAMP_SUFFIX) $@; echo "== inputs changed: $@"; fi
 endef
 
 $(FLOW_RESULTS)/1_floorplan.sha: $(FLOW_NETLIST) $(FLOW_SDC) FORCE
