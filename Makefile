@@ -337,3 +337,4 @@ include four_lane/four_lane.mk
 include four_lane/views.mk
 include four_lane/hold_buffers.mk
 include recovered/recovered.mk
+include recovered/revisions.mk
