@@ -338,3 +338,4 @@ include four_lane/views.mk
 include four_lane/hold_buffers.mk
 include recovered/recovered.mk
 include recovered/revisions.mk
+include recovered/measure.mk

@@ -2,6 +2,11 @@
 
 FOUR_DIFFERENCE_DIR := $(FOUR_DIR)/hold_difference
 FOUR_DIFFERENCE_SIGNOFF := build/signoff/$(TOP)_4lane
+# Layout, its flow SDC and the constraints that sign-off's func runs read
+FOUR_DIFFERENCE_FLOW ?= $(FOUR_FLOW_DIR)
+FOUR_DIFFERENCE_STAGE ?= 6_final
+FOUR_DIFFERENCE_FLOW_SDC ?= $(FOUR_SYNTH_DIR)/$(TOP).sdc
+FOUR_DIFFERENCE_REPLAY_SDC ?= constraints/func_4lane.sdc
 FOUR_DIFFERENCE_SCRIPTS := scripts/hold_difference.tcl scripts/hold_difference.py
 # Threads of each router session, fixed because the machine is shared
 FOUR_DIFFERENCE_THREADS := 4
@@ -11,17 +16,18 @@ FOUR_DIFFERENCE_VIEWS := flow SS TT FF replay_SS replay_TT replay_FF
 .PHONY: four-lane-hold-difference four-lane-hold-difference-fault
 
 four-lane-hold-difference four-lane-hold-difference-fault: PNR_THREADS = $(FOUR_DIFFERENCE_THREADS)
+four-lane-hold-difference: export DIFFERENCE_REPLAY_SDC = $(FOUR_DIFFERENCE_REPLAY_SDC)
 
 # Compare sessions with sign-off
 # Arguments: sessions folder, sign-off folder, summary file.
 four_difference_summary = python3 scripts/hold_difference.py --sessions $(1) --signoff $(2) \
-	--flow-spef $(FOUR_FLOW_DIR)/6_final.spef --out $(3)
+	--flow-spef $(FOUR_DIFFERENCE_FLOW)/$(FOUR_DIFFERENCE_STAGE).spef --out $(3)
 
 # Time the routed layout in the router, one session a view
 four-lane-hold-difference: $(FOUR_DIFFERENCE_SCRIPTS)
-	@echo "== hold slack of $(FOUR_FLOW_DIR)/6_final.odb against $(FOUR_DIFFERENCE_SIGNOFF)"
-	test -f $(FOUR_FLOW_DIR)/6_final.odb
-	test -f $(FOUR_FLOW_DIR)/6_final.spef
+	@echo "== hold slack of $(FOUR_DIFFERENCE_FLOW)/$(FOUR_DIFFERENCE_STAGE).odb against $(FOUR_DIFFERENCE_SIGNOFF)"
+	test -f $(FOUR_DIFFERENCE_FLOW)/$(FOUR_DIFFERENCE_STAGE).odb
+	test -f $(FOUR_DIFFERENCE_FLOW)/$(FOUR_DIFFERENCE_STAGE).spef
 	test -f $(FOUR_DIFFERENCE_SIGNOFF)/parasitics/SS.spef
 	rm -rf $(FOUR_DIFFERENCE_DIR)
 	mkdir -p $(FOUR_DIFFERENCE_DIR)/sessions
@@ -29,8 +35,8 @@ four-lane-hold-difference: $(FOUR_DIFFERENCE_SCRIPTS)
 	    echo "== router session $$view"; \
 	    DIFFERENCE_VIEW=$$view DIFFERENCE_WORK=$(FOUR_DIFFERENCE_DIR)/sessions \
 	        DIFFERENCE_SIGNOFF=$(FOUR_DIFFERENCE_SIGNOFF) \
-	        FLOW_FROM=6_final FLOW_RESULTS=$(FOUR_FLOW_DIR) FLOW_REPORTS=$(FOUR_DIFFERENCE_DIR)/reports \
-	        FLOW_SDC=$(FOUR_SYNTH_DIR)/$(TOP).sdc FLOW_THREADS=$(FOUR_DIFFERENCE_THREADS) \
+	        FLOW_FROM=$(FOUR_DIFFERENCE_STAGE) FLOW_RESULTS=$(FOUR_DIFFERENCE_FLOW) FLOW_REPORTS=$(FOUR_DIFFERENCE_DIR)/reports \
+	        FLOW_SDC=$(FOUR_DIFFERENCE_FLOW_SDC) FLOW_THREADS=$(FOUR_DIFFERENCE_THREADS) \
 	        $(PNR) $(PNR_FLAGS) scripts/hold_difference.tcl > $(FOUR_DIFFERENCE_DIR)/sessions/$$view.log 2>&1 \
 	        || { tail -20 $(FOUR_DIFFERENCE_DIR)/sessions/$$view.log; exit 1; }; \
 	    grep -E '^hold-difference .*endpoints' $(FOUR_DIFFERENCE_DIR)/sessions/$$view.log; \

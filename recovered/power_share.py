@@ -313,10 +313,12 @@ def main():
                         metavar=("NAME", "LABEL", "DEF", "SIGNOFF", "CONFIG"),
                         help="layout name, label, routed DEF, sign-off folder, sign-off configuration")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="LEF files of every master in use")
-    parser.add_argument("--goal-config", type=Path, required=True, help="configuration that sets the power_mw goal")
+    parser.add_argument("--goal-config", type=Path, help="configuration that sets the power_mw goal, if there is one")
     parser.add_argument("--clock-port", required=True)
     parser.add_argument("--tolerance-mw", type=float, required=True)
     parser.add_argument("--out", type=Path, required=True, help="folder for groups.csv and summary.txt")
+    parser.add_argument("--rebuilt-by", default="the recovered layout",
+                        help="what builds the first layout's hold and clock buffers again")
     args = parser.parse_args()
     lines = []
 
@@ -377,7 +379,7 @@ def main():
     # Report the own power of the cells that the rebuild takes away
     label, _, before = sides[0]
     emit()
-    emit(f"Own power of {label}'s hold and clock buffers, which the recovered layout builds again")
+    emit(f"Own power of {label}'s hold and clock buffers, which {args.rebuilt_by} builds again")
     removed = 0.0
     for group in ("hold cells", "clock tree buffers", "SRAM clock buffers"):
         entry = before["groups"][group]
@@ -388,13 +390,14 @@ def main():
          f" {before['figures']['power_mw']:.3f} mW")
 
     # Compare with the goal of the recovered layout
-    goals = [goal for goal in read_config(args.goal_config).get("goal", [])
-             if goal.get("figure") == "power_mw" and "max" in goal]
-    if len(goals) != 1:
-        raise CheckError(f"{args.goal_config} sets {len(goals)} power_mw goals, expected one")
-    target = goals[0]["max"]
-    emit(f"Goal power_mw at most {target} mW: {label} is {before['figures']['power_mw'] - target:+.3f} mW from it"
-         + (f", {sides[1][0]} {sides[1][2]['figures']['power_mw'] - target:+.3f} mW" if len(sides) == 2 else ""))
+    if args.goal_config is not None:
+        goals = [goal for goal in read_config(args.goal_config).get("goal", [])
+                 if goal.get("figure") == "power_mw" and "max" in goal]
+        if len(goals) != 1:
+            raise CheckError(f"{args.goal_config} sets {len(goals)} power_mw goals, expected one")
+        target = goals[0]["max"]
+        emit(f"Goal power_mw at most {target} mW: {label} is {before['figures']['power_mw'] - target:+.3f} mW from it"
+             + (f", {sides[1][0]} {sides[1][2]['figures']['power_mw'] - target:+.3f} mW" if len(sides) == 2 else ""))
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
     log(f"wrote {args.out / 'groups.csv'} and {args.out / 'summary.txt'}")
     return 0

@@ -45,7 +45,7 @@ def short_name(macro):
     return f"lane{match.group(1)} {match.group(2)}" if match else macro
 
 
-def check_run(signoff, flow):
+def check_run(signoff, flow, stage):
     """Fail unless the sign-off run in the folder timed this layout's DEF."""
     report = signoff / "report.json"
     if not report.is_file():
@@ -54,7 +54,7 @@ def check_run(signoff, flow):
         data = json.loads(report.read_text())
     except json.JSONDecodeError as error:
         raise CheckError(f"{report} does not parse: {error}") from None
-    layout = flow / "6_final.def"
+    layout = flow / f"{stage}.def"
     if not layout.is_file():
         raise CheckError(f"{layout} is missing")
     digest = hashlib.sha256(layout.read_bytes()).hexdigest()
@@ -198,6 +198,7 @@ def main():
                         metavar=("NAME", "LABEL", "FLOW", "SIGNOFF"), help="layout name, label, flow folder, sign-off folder")
     parser.add_argument("--macros", type=int, required=True, help="SRAMs that every layout must have")
     parser.add_argument("--out", type=Path, required=True, help="folder for macros.csv and summary.txt")
+    parser.add_argument("--stage", default="6_final", help="stage of the layout in each flow folder")
     args = parser.parse_args()
     lines = []
 
@@ -209,8 +210,8 @@ def main():
     macro_set = None
     for name, label, flow, signoff in args.layout:
         flow, signoff = Path(flow), Path(signoff)
-        log(f"{label}: checking that {signoff} timed {flow}/6_final.def")
-        report = check_run(signoff, flow)
+        log(f"{label}: checking that {signoff} timed {flow}/{args.stage}.def")
+        report = check_run(signoff, flow, args.stage)
         for corner in CORNERS:
             session = args.sessions / f"{name}_{corner}.tsv"
             log(f"{label} {corner}: reading {session}")

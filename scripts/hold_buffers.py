@@ -20,6 +20,8 @@ LANE = re.compile(r"^gen_lane\[(\d+)\]\.u_lane\.(.*)$")
 SUB_UNIT = re.compile(r"^u_([a-z_]+)\.")
 TOP_UNITS = [("u_tu_distributor.", "distributor"), ("u_level_merge.", "merge"), ("u_cfg_regs.", "cfg_regs"),
              ("u_coef_ingress.", "ingress"), ("u_rst_sync.", "reset_sync"), ("spare_", "spare")]
+FEED_KINDS = ("scan input", "register data", "SRAM input", "clock-gate enable", "output port")
+LANE_WORDS = {1: "one", 2: "two", 3: "three", 4: "four", 5: "five", 6: "six", 7: "seven", 8: "eight"}
 
 
 class CheckError(Exception):
@@ -42,6 +44,21 @@ def endpoint_class(kind, name):
         return "scan-input" if name.startswith("scan_out") else "functional"
     if kind == "MACRO" or kind.startswith("D_") or kind.startswith("GATE_"):
         return "functional"
+    return None
+
+
+def feed_kind(kind, name):
+    """Scan input for scan pins and scan outputs, then register data, SRAM input, clock-gate enable and port."""
+    if kind in ("SI", "SE") or (kind == "PORT" and name.startswith("scan_out")):
+        return "scan input"
+    if kind.startswith("D_"):
+        return "register data"
+    if kind == "MACRO":
+        return "SRAM input"
+    if kind.startswith("GATE_"):
+        return "clock-gate enable"
+    if kind == "PORT":
+        return "output port"
     return None
 
 
@@ -177,6 +194,61 @@ def signoff_figures(signoff, layout):
     return (figures, None if setup is None else 1000.0 * setup, data.get("verdict", "?")), None
 
 
+def kind_tables(inventory, buffer_kind, buffer_unit, removed_rows, path):
+    """Buffers by the kind of endpoint that they feed, overall and by unit, with the func-mode endpoints below 0 ps
+    without them."""
+    kinds = FEED_KINDS + ("several kinds",)
+    count = Counter(buffer_kind.values())
+    area = Counter()
+    stage = Counter()
+    by_unit = defaultdict(Counter)
+    for row in inventory:
+        kind = buffer_kind[row["name"]]
+        area[kind] += float(row["area_um2"])
+        stage[(kind, row["stage"])] += 1
+        by_unit[buffer_unit[row["name"]]][kind] += 1
+    below = Counter()
+    worst = {}
+    for corner in ("FF", "SS"):
+        for row in removed_rows[(corner, "func")]:
+            kind = feed_kind(row["kind"], row["pin"])
+            hold = slack(row["hold_ps"])
+            if hold < 0:
+                below[(kind, corner)] += 1
+            worst[(kind, corner)] = min(hold, worst.get((kind, corner), math.inf))
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with path.open("w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["unit", "sub_unit"] + [kind.replace(" ", "_").replace("-", "_") for kind in kinds]
+                        + ["buffers"])
+        for unit in sorted(by_unit):
+            writer.writerow([unit[0], unit[1]] + [by_unit[unit][kind] for kind in kinds]
+                            + [sum(by_unit[unit].values())])
+        writer.writerow(["total", ""] + [count[kind] for kind in kinds] + [len(inventory)])
+
+    lines = ["Buffers by the kind of endpoint that they feed, and every func-mode endpoint of that kind below 0 ps"
+             " without them"]
+    rows = []
+    for kind in kinds:
+        timed = kind != "several kinds"
+        rows.append([kind, count[kind], stage[(kind, "tree")], stage[(kind, "route")], f"{area[kind]:.2f}"]
+                    + ([below[(kind, "FF")], below[(kind, "SS")], figure(worst.get((kind, "FF"), math.inf)),
+                        figure(worst.get((kind, "SS"), math.inf))] if timed else ["", "", "", ""]))
+    rows.append(["total", len(inventory), sum(stage[(kind, "tree")] for kind in kinds),
+                 sum(stage[(kind, "route")] for kind in kinds), f"{sum(area.values()):.2f}",
+                 sum(below[(kind, "FF")] for kind in FEED_KINDS), sum(below[(kind, "SS")] for kind in FEED_KINDS),
+                 "", ""])
+    lines.extend(table(["kind", "buffers", "tree", "route", "area um2", "below 0 FF", "below 0 SS", "worst FF",
+                        "worst SS"], rows))
+    lines.append("")
+    lines.append("Buffers by unit and by the kind of endpoint that they feed")
+    lines.extend(table(["unit", "sub-unit"] + list(kinds) + ["buffers"],
+                       [[unit[0], unit[1]] + [by_unit[unit][kind] for kind in kinds] + [sum(by_unit[unit].values())]
+                        for unit in sorted(by_unit)]
+                       + [["total", ""] + [count[kind] for kind in kinds] + [len(inventory)]]))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold buffer summary")
     parser.add_argument("--work", type=Path, required=True)
@@ -184,6 +256,10 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--layout", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--title", default="Hold buffers of the four-lane derivative")
+    parser.add_argument("--lanes", type=int, default=4, choices=sorted(LANE_WORDS))
+    parser.add_argument("--by-kind", action="store_true",
+                        help="also split the buffers by the kind of endpoint that they feed, into kinds.csv")
     args = parser.parse_args()
 
     # Read the inventory
@@ -208,10 +284,12 @@ def main():
 
     # Classify each buffer by the endpoints that it feeds
     buffer_class = {}
+    buffer_kind = {}
     buffer_unit = {}
     fed = {}
     for row in inventory:
         classes = set()
+        kinds = set()
         units = set()
         for item in row["endpoints"].split(" "):
             kind, _, name = item.partition(":")
@@ -219,9 +297,11 @@ def main():
             if group is None:
                 raise CheckError(f"{row['name']} feeds {item}, which has no class")
             classes.add(group)
+            kinds.add(feed_kind(kind, name))
             units.add(endpoint_unit(kind, name))
             fed[name] = kind
         buffer_class[row["name"]] = "both" if len(classes) > 1 else classes.pop()
+        buffer_kind[row["name"]] = "several kinds" if len(kinds) > 1 else kinds.pop()
         if len(units) == 1:
             buffer_unit[row["name"]] = units.pop()
         elif len({unit for unit, _ in units}) == 1:
@@ -233,9 +313,11 @@ def main():
     # Read the timing sessions
     timing = {}
     removed_hold = {}
+    removed_rows = {}
     for corner, mode in SESSIONS:
         figures, endpoints = read_session(args.work, corner, mode)
         removed_hold[(corner, mode)] = {row["pin"]: slack(row["hold_ps"]) for row in endpoints["removed"]}
+        removed_rows[(corner, mode)] = endpoints["removed"]
         for state in STATES:
             summary = summarize_timing(endpoints[state], fed)
             for item, key in (("worst hold", "worst"), ("worst setup", "setup")):
@@ -297,7 +379,7 @@ def main():
                          timing[("FF", "func", "removed")]["functional"]["violating"]])
 
     # Write the report
-    lines = ["Hold buffers of the four-lane derivative", ""]
+    lines = [args.title, ""]
     lines.append(f"{len(inventory)} hold buffers, {100.0 * len(inventory) / standard:.2f}% of the {standard} standard cells"
                  f" (without fill, taps and macros), {total_area:.2f} um2 of cell area.")
     lines.append(f"They form {len(heads)} chains; the longest has {longest} buffers.")
@@ -338,7 +420,7 @@ def main():
         if unit[0].startswith("lane"):
             lane_sub[unit[1]].update(counts)
     lines.append("")
-    lines.append("Lane sub-units, four lanes together")
+    lines.append(f"Lane sub-units, {LANE_WORDS[args.lanes]} lanes together")
     lines.extend(table(["sub-unit", "scan-input", "functional", "both", "buffers"],
                        [[sub, counts["scan-input"], counts["functional"], counts["both"], sum(counts.values())]
                         for sub, counts in sorted(lane_sub.items(), key=lambda item: -sum(item[1].values()))]))
@@ -356,6 +438,9 @@ def main():
     lines.extend(table(["endpoints", "fed", "below 0 FF", "below 0 SS", "below 0 either"], fed_rows))
     lines.append("Slacks at the SRAM inputs rest on the typical-only SRAM views and are estimates.")
     lines.append("")
+    if args.by_kind:
+        lines.extend(kind_tables(inventory, buffer_kind, buffer_unit, removed_rows, args.out / "kinds.csv"))
+        lines.append("")
     lines.append("Timing with placement-estimated parasitics, in ps (kept: as routed; removed: without the hold buffers)")
     rows = []
     for corner, mode in SESSIONS:
@@ -378,7 +463,7 @@ def main():
     lines.append("")
 
     # Quote the routed figures
-    final_log = args.logs / "6_final.log"
+    final_log = args.logs / f"{args.layout.stem}.log"
     flow_hold = re.search(r"^worst slack min (\S+)", final_log.read_text(), re.M) if final_log.is_file() else None
     lines.append("Routed figures with extracted parasitics")
     lines.append(f"  flow, both corners, flow constraints: "

@@ -4,7 +4,7 @@ set view     $::env(DIFFERENCE_VIEW)
 set work     $::env(DIFFERENCE_WORK)
 set signoff  $::env(DIFFERENCE_SIGNOFF)
 set platform $::env(FLOW_PLATFORM)
-set layout   $::env(FLOW_RESULTS)/6_final.odb
+set layout   $::env(FLOW_RESULTS)/$::env(FLOW_FROM).odb
 set rules    $platform/rcx_patterns.rules
 file mkdir $work
 if {$view ni {flow SS TT FF replay_SS replay_TT replay_FF}} {
@@ -91,10 +91,13 @@ proc close_csv {file path} {
 
 # Time the layout as the flow saw it
 # The flow's setup reads both corners, the flow SDC with scan_en free, and
-# the flow's own extraction for both.
+# the flow's own extraction for both. The setup propagates the clocks only
+# for the stages up to 6_final, so it is told that the tree is built, for
+# the spare-cell and ECO stages that follow.
 if {$view eq "flow"} {
+    set ::clock_tree_built 1
     source $::env(FLOW_DIR)/setup.tcl
-    read_spef $::env(FLOW_RESULTS)/6_final.spef
+    read_spef $::env(FLOW_RESULTS)/$::env(FLOW_FROM).spef
     set csv [open_csv $work/flow.csv]
     write_slacks $csv flow slow SS
     write_slacks $csv flow fast FF
@@ -139,7 +142,7 @@ set ::clock_tree_built 1
 if {$replay} {
     set spef $signoff/parasitics/$corner.spef
     read_spef $spef
-    read_sdc constraints/func_4lane.sdc
+    read_sdc $::env(DIFFERENCE_REPLAY_SDC)
     set_propagated_clock [all_clocks]
     read_spef $spef
     report_parasitic_annotation
