@@ -121,3 +121,24 @@ base-recovered-tree-trial:
 		FLOW_LOGS=$(REVISION_TRIAL_DIR)/logs START_PLACE=$(call revision_flow,base)/3_place \
 		$(REVISION_TRIAL_DIR)/4_cts.odb
 	grep -E '^(sram clock gen|clock level)|CTS-0901|worst slack|^Clock ' $(REVISION_TRIAL_DIR)/logs/4_cts.log
+
+# Clock balance of both recovered revisions
+# A chip balances one tree for whichever revision it carries, so the mean
+# clock arrival at the port registers of both must agree within the
+# limit at every corner. Each own clock report writes the means, and
+# release 1.1's are listed beside them.
+REVISION_BALANCE_LIMIT := 5
+revision_balance = python3 scripts/clock_balance.py --limit-ps $(1) \
+	--layout base-recovered $(call revision_dir,base)/checks/clock \
+	--layout final-recovered $(call revision_dir,final)/checks/clock \
+	--layout "base 1.1" build/checks/clock --layout "final 1.1" $(FINAL_DIR)/checks/clock
+
+.PHONY: revisions-balance revisions-balance-fault
+revisions-balance:
+	@echo "== clock balance of the recovered base and final revisions"
+	$(call revision_balance,$(REVISION_BALANCE_LIMIT))
+
+# Expect a limit below the measured difference to fail
+revisions-balance-fault:
+	@echo "== clock balance with a limit of 0.01 ps"
+	! $(call revision_balance,0.01)

@@ -168,6 +168,51 @@ if {[llength $unclocked] > 0} {
     puts "\n$tag: [llength $unclocked] register or SRAM clock pins get no clock edge, such as [lindex $unclocked 0]"
 }
 
+# Mean arrival at the registers and at the port registers
+# Each register counts midway between its early and late arrival, as the
+# port budgets do. A port register is one that a data input reaches, or
+# one that reaches a data output, without another register between; the
+# clock, reset and scan ports are left out, since scan_en reaches every flop.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|rst_n|scan_.*)$} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+        lappend data_outputs $port
+    }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+                  [get_fanin -to $data_outputs -startpoints_only -flat -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+set register_sum 0.0
+set register_count 0
+set port_sum 0.0
+set port_count 0
+foreach entry $sinks {
+    lassign $entry early late name kind
+    if {$kind ne "register"} {
+        continue
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    set register_sum [expr {$register_sum + $middle}]
+    incr register_count
+    if {[dict exists $port_registers [file dirname $name]]} {
+        set port_sum [expr {$port_sum + $middle}]
+        incr port_count
+    }
+}
+if {$register_count == 0 || $port_count == 0} {
+    error "$tag: $register_count registers and $port_count port registers have a clock arrival"
+}
+puts [format "\nclock-mean %s %-5s registers %d mean %.2f ps port registers %d mean %.2f ps" $corner $mode \
+    $register_count [expr {$register_sum / $register_count}] $port_count [expr {$port_sum / $port_count}]]
+
 # Skew between related registers as the timer sees it
 puts ""
 report_clock_skew -setup
