@@ -212,36 +212,25 @@ GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 FOUR_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) layout-image
-	$(MAKE) --no-print-directory synth-fixed
-	$(MAKE) --no-print-directory final-layout
-	$(MAKE) --no-print-directory final-synth-fixed
-	$(MAKE) --no-print-directory grade-layout
-	$(MAKE) --no-print-directory four-lane-layout
-	$(MAKE) --no-print-directory recovered-layout
-	@echo "== sign-off of both revisions, the 1 GHz grade and both layouts of the four-lane derivative"
+BASE_RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FINAL_RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# The schedule in scripts/schedule.mk runs the units; this target then
+# lists every unit that failed or did not run.
+signoff:
+	@mkdir -p $(SCHEDULE_DIR)
+	rm -f $(SCHEDULE_DIR)/times.txt $(SCHEDULE_DIR)/*.failed $(SCHEDULE_DIR)/*.done
+	$(MAKE) --no-print-directory signoff-sources
+	@echo "== sign-off of all seven configurations, $(SIGNOFF_UNITS) units at a time"
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_UNITS) signoff-units || true
+	@python3 scripts/schedule_times.py $(SCHEDULE_DIR)/times.txt
 	@failed=""; \
-	for check in released-check released-grade-check released-four-lane-check released-recovered-check \
-	    released-gds-check; do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for unit in $(SCHEDULE_LAYOUTS) released balance; do \
+	    if [ ! -f $(SCHEDULE_DIR)/$$unit.done ]; then failed="$$failed $$unit(not-finished)"; fi; \
+	    if [ -f $(SCHEDULE_DIR)/$$unit.failed ]; then failed="$$failed $$(tr '\n' ' ' < $(SCHEDULE_DIR)/$$unit.failed)"; fi; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-base"; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff-final"; \
-	for check in $(OWN_CHECKS); do \
-	    $(FINAL_CHECK_MAKE) $$check || failed="$$failed final-$$check"; \
-	done; \
-	$(MAKE) --no-print-directory final-compare || failed="$$failed final-compare"; \
-	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || failed="$$failed signoff-grade"; \
-	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
-	$(SIGNOFF) run $(FOUR_CONFIG) $(FOUR_SIGNOFF_FLAGS) || failed="$$failed signoff-four-lane"; \
-	$(MAKE) --no-print-directory four-lane-checks || failed="$$failed four-lane-checks"; \
-	$(SIGNOFF) run $(RECOVERED_CONFIG) $(RECOVERED_SIGNOFF_FLAGS) || failed="$$failed signoff-recovered"; \
-	$(MAKE) --no-print-directory recovered-checks || failed="$$failed recovered-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command passed or stayed open on its pending rows on all five configurations, and every own check ran without a failure"
+	echo "signoff: the command passed or stayed open on its pending rows on all seven configurations, and every own check and release check ran without a failure"
 
 # Released layouts
 # The 1.1 netlists and DEFs must rebuild byte for byte from a fresh clone.
@@ -338,4 +327,5 @@ include four_lane/views.mk
 include four_lane/hold_buffers.mk
 include recovered/recovered.mk
 include recovered/revisions.mk
+include scripts/schedule.mk
 include recovered/measure.mk

@@ -1,0 +1,120 @@
+# Sign-off of every configuration, side by side
+
+# make signoff first builds the RTL copies and the netlists of all seven
+# configurations, then runs their layouts, sign-off runs and own checks as
+# units of a parallel make. A unit starts once the units that it reads are
+# done, and at most SIGNOFF_UNITS run at once. Each layout stage keeps the
+# thread count that its stamp holds, so the released layouts rebuild as
+# released whatever the order. A sign-off run peaked at about 10 GB, and a
+# layout at under 4 GB, so three units fit the 47 GB of the machine.
+SIGNOFF_UNITS ?= 3
+SCHEDULE_DIR := build/signoff/schedule
+
+# Each unit's makes run their own targets one at a time, as they do alone
+SCHEDULE_MAKE = $(MAKE) --no-print-directory -j1
+
+# Layouts, each after the layouts whose frame it reads
+SCHEDULE_LAYOUTS := base final grade four recovered base-recovered final-recovered
+schedule_layout_base := $(SCHEDULE_MAKE) $(FINAL_DEF) $(FINAL_GDS) layout-image
+schedule_layout_final := $(SCHEDULE_MAKE) final-layout
+schedule_layout_grade := $(SCHEDULE_MAKE) grade-layout
+schedule_layout_four := $(SCHEDULE_MAKE) four-lane-layout
+schedule_layout_recovered := $(SCHEDULE_MAKE) recovered-layout RECOVERED_START=
+schedule_layout_base-recovered := $(SCHEDULE_MAKE) base-recovered-layout
+schedule_layout_final-recovered := $(SCHEDULE_MAKE) final-recovered-layout
+schedule_after_final := base
+schedule_after_grade := base
+schedule_after_recovered := four
+schedule_after_base-recovered := base
+schedule_after_final-recovered := final
+
+# Sign-off run and own checks of each configuration
+schedule_config_base := $(SIGNOFF_CONFIG)
+schedule_config_final := $(SIGNOFF_FINAL_CONFIG)
+schedule_config_grade := $(GRADE_CONFIG)
+schedule_config_four := $(FOUR_CONFIG)
+schedule_config_recovered := $(RECOVERED_CONFIG)
+schedule_config_base-recovered := $(call revision_config,base)
+schedule_config_final-recovered := $(call revision_config,final)
+schedule_flags_base := $(SIGNOFF_FLAGS)
+schedule_flags_final := $(SIGNOFF_FLAGS)
+schedule_flags_grade := $(GRADE_SIGNOFF_FLAGS)
+schedule_flags_four := $(FOUR_SIGNOFF_FLAGS)
+schedule_flags_recovered := $(RECOVERED_SIGNOFF_FLAGS)
+schedule_flags_base-recovered := $(BASE_RECOVERED_SIGNOFF_FLAGS)
+schedule_flags_final-recovered := $(FINAL_RECOVERED_SIGNOFF_FLAGS)
+schedule_checks_base := $(OWN_CHECKS)
+schedule_checks_final := $(addprefix final-,$(OWN_CHECKS)) final-compare
+schedule_checks_grade := grade-checks
+schedule_checks_four := four-lane-checks
+schedule_checks_recovered := recovered-checks
+schedule_checks_base-recovered := base-recovered-checks base-recovered-compare
+schedule_checks_final-recovered := final-recovered-checks final-recovered-compare
+
+# Command of a check: the final revision's own checks run in its sub-make
+schedule_command = $(if $(filter final-compare final-recovered-%,$(1)),$(SCHEDULE_MAKE) $(1),$(if \
+	$(filter final-%,$(1)),$(FINAL_CHECK_MAKE) -j1 $(patsubst final-%,%,$(1)),$(SCHEDULE_MAKE) $(1)))
+
+# Release checks of the layouts built before this release
+SCHEDULE_RELEASED := released-check released-grade-check released-four-lane-check released-recovered-check \
+	released-gds-check
+
+# Time a command into the schedule's log, and fail as it does
+# Arguments: name, command.
+schedule_timed = start=$$(date +%s); status=0; $(2) || status=$$?; \
+	echo "$(1) $$start $$(date +%s) $$status" >> $(SCHEDULE_DIR)/times.txt; [ $$status -eq 0 ]
+
+# Run a check of a unit and note its failure
+# Arguments: unit, check.
+schedule_check = { $(call schedule_timed,$(2),$(call schedule_command,$(2))) || echo "$(2)" >> $(SCHEDULE_DIR)/$(1).failed; };
+
+.PHONY: signoff-sources signoff-units $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS)) \
+	$(addprefix schedule-run-,$(SCHEDULE_LAYOUTS)) schedule-released schedule-balance
+
+# Copies of the RTL, then every netlist, three at a time
+signoff-sources:
+	$(MAKE) --no-print-directory $(RTL_1_0_STAMP) $(FINAL_RTL_STAMP) $(FINAL_RTL_1_0_STAMP) $(GRADE_RTL_STAMP) \
+		$(FOUR_RTL_STAMP)
+	$(MAKE) --no-print-directory -j3 $(SYNTH_NETLIST) $(SYNTH_SDC) synth-fixed final-synth final-synth-fixed \
+		grade-synth four-lane-synth
+
+define schedule_rules
+schedule-layout-$(1): $(addprefix schedule-layout-,$(schedule_after_$(1)))
+	@echo "== layout of $(1)"
+	@mkdir -p $(SCHEDULE_DIR)
+	@$$(call schedule_timed,layout-$(1),$$(schedule_layout_$(1)))
+
+# The run notes each failure and goes on, so that every check runs
+schedule-run-$(1): schedule-layout-$(1)
+	@echo "== sign-off of $(1)"
+	@rm -f $(SCHEDULE_DIR)/$(1).failed $(SCHEDULE_DIR)/$(1).done
+	@{ $$(call schedule_timed,signoff-$(1),$(SIGNOFF) run $$(schedule_config_$(1)) $$(schedule_flags_$(1))) \
+	    || echo "signoff-$(1)" >> $(SCHEDULE_DIR)/$(1).failed; }
+	@$$(foreach check,$$(schedule_checks_$(1)),$$(call schedule_check,$(1),$$(check)))
+	@touch $(SCHEDULE_DIR)/$(1).done
+
+endef
+$(foreach layout,$(SCHEDULE_LAYOUTS),$(eval $(call schedule_rules,$(layout))))
+
+schedule-released: $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS))
+	@rm -f $(SCHEDULE_DIR)/released.failed $(SCHEDULE_DIR)/released.done
+	@$(foreach check,$(SCHEDULE_RELEASED),$(call schedule_check,released,$(check)))
+	@touch $(SCHEDULE_DIR)/released.done
+
+# Clock balance of the recovered pair, once the clock reports of all four
+# three-lane revisions stand
+schedule-balance: schedule-run-base schedule-run-final schedule-run-base-recovered schedule-run-final-recovered
+	@rm -f $(SCHEDULE_DIR)/balance.failed $(SCHEDULE_DIR)/balance.done
+	@$(call schedule_check,balance,revisions-balance)
+	@touch $(SCHEDULE_DIR)/balance.done
+
+signoff-units: $(addprefix schedule-run-,$(SCHEDULE_LAYOUTS)) schedule-released schedule-balance
+
+# Expect the times report to fail on a line that it cannot read
+.PHONY: schedule-times-fault
+schedule-times-fault:
+	mkdir -p build/signoff/schedule_fault
+	printf 'layout-base 1798220000 1798221800 0\nsignoff-base 1798221800\n' > build/signoff/schedule_fault/times.txt
+	! python3 scripts/schedule_times.py build/signoff/schedule_fault/times.txt | tee build/signoff/schedule_fault/report.log
+	grep -q 'FAIL .*times.txt:2: 2 fields, expected 4' build/signoff/schedule_fault/report.log
+	@echo "schedule-times-fault: the short line was found"
