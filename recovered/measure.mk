@@ -70,3 +70,37 @@ released-measure-fault:
 	$(call measure_difference,base) four-lane-hold-difference-fault
 	$(call measure_sram_power,base) recovered-sram-report-fault recovered-power-share-fault
 	@echo "released-measure-fault: every fault was found on release 1.1's base revision"
+
+# Recovered revisions measured by the same reports
+# Each recovered layout is reported alone, as the layout that the SRAM and
+# power reports call before, with its own stage, sign-off run and goals, so
+# that its tables stand beside release 1.1's.
+REVISION_MEASURE_DIR = $(call revision_dir,$(1))/measure
+revision_measure_label = $(1)-recovered
+
+revision_measure_hold = $(MAKE) --no-print-directory PNR_THREADS=$(MEASURE_THREADS) \
+	FOUR_HOLD_FLOW=$(call revision_flow,$(1)) FOUR_HOLD_STAGE=$(REVISION_LAYOUT_STAGE) \
+	FOUR_HOLD_SIGNOFF=$(call revision_signoff,$(1)) FOUR_HOLD_SDC_SUFFIX= \
+	FOUR_HOLD_DIR=$(call REVISION_MEASURE_DIR,$(1))/hold_buffers \
+	FOUR_HOLD_FAULT_DIR=$(call REVISION_MEASURE_DIR,$(1))/hold_buffers_fault \
+	FOUR_HOLD_OPTIONS="--title 'Hold cells of the recovered $(1) revision' --lanes $(MEASURE_LANES) --by-kind"
+
+revision_measure_sram_power = $(MAKE) --no-print-directory PNR_THREADS=$(MEASURE_THREADS) \
+	RECOVERED_REPORT_LAYOUTS=before RECOVERED_BEFORE_LABEL=$(call revision_measure_label,$(1)) \
+	RECOVERED_BEFORE_FLOW=$(call revision_flow,$(1)) RECOVERED_BEFORE_CONFIG=$(call revision_config,$(1)) \
+	RECOVERED_RELEASED_SIGNOFF=$(call revision_signoff,$(1)) RECOVERED_MEASURED_STAGE=$(REVISION_LAYOUT_STAGE) \
+	RECOVERED_SRAMS=$(MEASURE_SRAMS) RECOVERED_SRAM_SDC=constraints/func.sdc \
+	RECOVERED_POWER_GOAL="--goal-config $(call revision_config,$(1))" \
+	RECOVERED_SRAM_REPORT_DIR=$(call REVISION_MEASURE_DIR,$(1))/sram_report \
+	RECOVERED_SRAM_REPORT_FAULT_DIR=$(call REVISION_MEASURE_DIR,$(1))/sram_report_fault \
+	RECOVERED_POWER_SHARE_DIR=$(call REVISION_MEASURE_DIR,$(1))/power_share \
+	RECOVERED_POWER_SHARE_FAULT_DIR=$(call REVISION_MEASURE_DIR,$(1))/power_share_fault
+
+.PHONY: $(foreach revision,$(REVISIONS),$(revision)-recovered-measure)
+$(foreach revision,$(REVISIONS),$(revision)-recovered-measure): %-recovered-measure:
+	@echo "== recovered $* revision: $(call revision_flow,$*)/$(REVISION_LAYOUT_STAGE) against $(call revision_signoff,$*)"
+	test -f $(call revision_flow,$*)/$(REVISION_LAYOUT_STAGE).odb
+	test -f $(call revision_signoff,$*)/report.json
+	$(call revision_measure_hold,$*) four-lane-hold-buffers
+	$(call revision_measure_sram_power,$*) recovered-sram-report recovered-power-share
+	@echo "$*-recovered-measure: reports in $(call REVISION_MEASURE_DIR,$*)"
