@@ -16,6 +16,11 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR = laypnr
 PNR_FLAGS = -no_init -no_splash -exit -threads $(PNR_THREADS)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+# Repair options of the router's own: hold repair that pads only the ends
+# that miss its margin, and setup repair that changes only the cells of
+# failing paths
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
+PNR_SETUP_FEW_CELLS := -few_cells
 
 # Simulation
 SIM = poppy
