@@ -43,7 +43,7 @@ RECOVERED_HOLD_DIFFERENCE ?= 5
 RECOVERED_HOLD_MARGIN = $(shell echo "3 + $(RECOVERED_HOLD_DIFFERENCE)" | bc)
 RECOVERED_HOLD_PASSES ?= 3
 # Ends that meet the margin get no padding
-RECOVERED_HOLD_OPTIONS ?= -hold_missed_only
+RECOVERED_HOLD_OPTIONS ?= $(PNR_HOLD_MISSED_ONLY)
 # Delay cells that hold repair may use where a chain of buffers would stand
 RECOVERED_HOLD_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
