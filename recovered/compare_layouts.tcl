@@ -60,6 +60,26 @@ foreach inst [$block getInsts] {
 }
 puts "compare: [dict get $counts macro] macros, [dict get $counts tap] taps, [dict get $counts spare] spare cells"
 
+# Write the signal pins, one record a shape
+# Pins are listed only with COMPARE_PINS set, so that the listings of a
+# compare without pins keep their record counts.
+if {[info exists ::env(COMPARE_PINS)] && $::env(COMPARE_PINS)} {
+    set pins 0
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$term getBPins] {
+            foreach box [$bpin getBoxes] {
+                record pin [$term getName] [$term getIoType] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]
+                incr pins
+            }
+        }
+    }
+    puts "compare: $pins pin shapes"
+}
+
 # Write the special wiring of both supplies
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]

@@ -15,6 +15,7 @@ RECORDS = {
     "macro": (6, (2, 3)),
     "tap": (6, (2, 3)),
     "spare": (6, (2, 3)),
+    "pin": (8, (3, 4, 5, 6)),
     "wire": (8, (4, 5, 6, 7)),
     "via": (8, (6, 7)),
     "flop": (4, (0, 1, 3)),
@@ -166,6 +167,61 @@ def chain_table(records):
     return ordered, ends
 
 
+def pin_table(records):
+    """Return the shapes of each pin, in order."""
+    pins = collections.defaultdict(list)
+    for name, *shape in records["pin"]:
+        pins[name].append(shape)
+    return {name: tuple(show(shape) for shape in sorted(shapes)) for name, shapes in pins.items()}
+
+
+def pin_order(records):
+    """Return the pin names along each edge of the die, in order."""
+    x0, y0, x1, y1 = records["die"][0]
+    edges = collections.defaultdict(list)
+    for name, direction, layer, left, bottom, right, top, status in records["pin"]:
+        if left <= x0:
+            edges["west"].append((bottom, name))
+        elif right >= x1:
+            edges["east"].append((bottom, name))
+        elif bottom <= y0:
+            edges["south"].append((left, name))
+        elif top >= y1:
+            edges["north"].append((left, name))
+        else:
+            edges["inside"].append((left, name))
+    return {edge: [name for position, name in sorted(set(pins))] for edge, pins in edges.items()}
+
+
+def compare_pins(compare, listing_a, listing_b):
+    pins_a = pin_table(listing_a)
+    pins_b = pin_table(listing_b)
+    difference = keyed_difference(pins_a, pins_b)
+    empty = ", none in A" if not pins_a else ""
+    compare.result(not difference and not empty,
+                   f"pins (direction, layer, shape, status): {len(pins_a):,} in A, {len(pins_b):,} in B"
+                   f"{empty}{difference}")
+
+    order_a = pin_order(listing_a)
+    order_b = pin_order(listing_b)
+    issues = []
+    for edge in sorted(set(order_a) | set(order_b)):
+        names_a = order_a.get(edge, [])
+        names_b = order_b.get(edge, [])
+        for position, (name_a, name_b) in enumerate(zip(names_a, names_b)):
+            if name_a != name_b:
+                issues.append(f"{edge} position {position}: A {name_a}, B {name_b}")
+                break
+        else:
+            if len(names_a) != len(names_b):
+                issues.append(f"{edge}: {len(names_a)} pins in A, {len(names_b)} in B")
+    if "inside" in order_a or "inside" in order_b:
+        issues.append("pins off the die edge")
+    counts = ", ".join(f"{edge} {len(order_a[edge])}" for edge in sorted(order_a))
+    compare.result(bool(order_a) and not issues, f"pin order along each edge: A {counts or 'no pins'}" +
+                   (f", first difference {issues[0]}" if issues else ", the same in B"))
+
+
 def passed_text(records):
     passed = sorted(records["passed"], key=lambda entry: -entry[1])
     total = sum(count for prefix, count in passed)
@@ -216,6 +272,34 @@ def compare_chains(compare, listing_a, listing_b, expected):
                        (", " + ", ".join(issues) if issues else ""))
 
 
+def check_new_chains(compare, listing_b, expected):
+    """Check the chains of B alone, which were stitched again."""
+    chains_b, ends_b = chain_table(listing_b)
+    flops, chained, tied = listing_b["scan"][0]
+    problems = [message for area, message in listing_b["problem"] if area == "chains"]
+    ok = len(ends_b) == expected and not problems and chained + tied == flops
+    text = (f"scan chains of B: expected {expected}, {len(ends_b)} chains with {chained:,} of {flops:,} scan flops "
+            f"and {tied:,} tied off, scan paths through {passed_text(listing_b)}")
+    if problems:
+        text += f"; problems: {len(problems)}, first {problems[0]}"
+    compare.result(ok, text)
+
+    # Each chain from its input port to its output port
+    for index in range(max([expected] + list(ends_b))):
+        members = chains_b.get(index, [])
+        end = ends_b.get(index)
+        if end is None:
+            issue = f", B has no chain {index}"
+        elif not members:
+            issue = f", B has no flop on chain {index}"
+        elif end[3] != len(members) or end[4] != members[-1]:
+            issue = f", {end[2]} is reached from {end[4]}, not from the last flop {members[-1]}"
+        else:
+            issue = ""
+        compare.result(not issue, f"scan chain {index} of B from scan_in[{index}] to scan_out[{index}]: "
+                       f"{len(members):,} flops{issue}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("listing_a")
@@ -223,6 +307,9 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--spare-cells", type=int, required=True)
     parser.add_argument("--spare-ties", type=int, required=True)
+    parser.add_argument("--pins", action="store_true", help="compare the pins and their order")
+    parser.add_argument("--new-cells", action="store_true",
+                        help="B is placed anew: check its spare cells and chains alone, not against A")
     arguments = parser.parse_args()
     compare = Compare()
 
@@ -266,21 +353,33 @@ def main():
     compare_grid(compare, "power grid on every layer", listing_a, listing_b)
     compare_grid(compare, "bump straps on M8 and M9 with the cuts between them", listing_a, listing_b, BUMP_LAYERS)
 
+    # Pins
+    if arguments.pins:
+        compare_pins(compare, listing_a, listing_b)
+
     # Taps and spare cells
     compare_table(compare, "tap cells (master, location, orientation)", listing_a["tap"], listing_b["tap"],
                   range(1, 5))
-    compare_table(compare, "spare cells (master, location, orientation)", listing_a["spare"], listing_b["spare"],
-                  range(1, 5))
-    counts_a = spare_counts(listing_a)
     counts_b = spare_counts(listing_b)
     expected = (arguments.spare_cells, arguments.spare_ties)
-    compare.result(counts_a == counts_b == expected,
-                   f"spare cell count: {counts_a[0]:,} cells and {counts_a[1]} ties in A, {counts_b[0]:,} cells and "
-                   f"{counts_b[1]} ties in B, expected {expected[0]:,} and {expected[1]}")
+    if arguments.new_cells:
+        compare.result(counts_b == expected,
+                       f"spare cell count of B: {counts_b[0]:,} cells and {counts_b[1]} ties, "
+                       f"expected {expected[0]:,} and {expected[1]}")
+    else:
+        compare_table(compare, "spare cells (master, location, orientation)", listing_a["spare"],
+                      listing_b["spare"], range(1, 5))
+        counts_a = spare_counts(listing_a)
+        compare.result(counts_a == counts_b == expected,
+                       f"spare cell count: {counts_a[0]:,} cells and {counts_a[1]} ties in A, {counts_b[0]:,} cells "
+                       f"and {counts_b[1]} ties in B, expected {expected[0]:,} and {expected[1]}")
 
     # Scan chains
     try:
-        compare_chains(compare, listing_a, listing_b, arguments.chains)
+        if arguments.new_cells:
+            check_new_chains(compare, listing_b, arguments.chains)
+        else:
+            compare_chains(compare, listing_a, listing_b, arguments.chains)
     except ListingError as error:
         compare.result(False, f"scan chains: {error}")
 
