@@ -93,7 +93,8 @@ def is_buffer(master):
 
 
 def is_inverter(master):
-    return master.startswith("INV")
+    # Setup repair may drive a long scan net with a clock inverter
+    return re.match(r"^(INV|CKINV)", master) is not None
 
 
 def trace_chains(ports, aliases, instances, chains):
