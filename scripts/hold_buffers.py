@@ -15,6 +15,9 @@ SESSIONS = [("FF", "func"), ("FF", "shift"), ("SS", "func"), ("SS", "shift")]
 STATES = ("kept", "removed")
 CLASSES = ("scan-input", "functional")
 INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
+# A repair that ends worse than it began is undone, hold buffers included
+TAKEN_BACK = "RSZ-9930] The repair is taken back"
+REPAIR_END = "LPN-0001] repair_timing:"
 TIMING = re.compile(r"^hold-buffers (\w+) (\w+): timing (kept|removed) (endpoints|worst hold|worst setup) (\S+)$")
 LANE = re.compile(r"^gen_lane\[(\d+)\]\.u_lane\.(.*)$")
 SUB_UNIT = re.compile(r"^u_([a-z_]+)\.")
@@ -93,10 +96,24 @@ def slack(text):
 
 
 def inserted_by_log(path):
+    """Return the hold buffers of each repair line, 0 for a repair that was taken back."""
     if not path.is_file():
         raise CheckError(f"{path} is missing")
-    counts = [int(match) for match in INSERTED.findall(path.read_text())]
-    if not counts:
+    counts = []
+    pending = []
+    found = False
+    for line in path.read_text().splitlines():
+        match = INSERTED.search(line)
+        if match:
+            pending.append(int(match.group(1)))
+            found = True
+        elif TAKEN_BACK in line:
+            pending = [0] * len(pending)
+        elif REPAIR_END in line:
+            counts += pending
+            pending = []
+    counts += pending
+    if not found:
         raise CheckError(f"{path} has no hold repair line")
     return counts
 
