@@ -27,26 +27,37 @@ revision_config = $(if $(filter base,$(1)),signoff/$(TOP)_recovered.toml,signoff
 revision_signoff = build/signoff/$(if $(filter base,$(1)),$(TOP)-recovered,$(TOP)-final-recovered)
 
 # Clock tree, chosen by trial on the base and taken by the final
+# Levels without BUFx12f drew 0.18 mW less clock power on the base, but
+# gave the final a tree 35 ps later at its port registers, so the levels
+# keep BUFx12f, which balanced both revisions within 5 ps.
 REVISION_CLOCK_ROOT ?= BUFx12f_ASAP7_75t_L
 REVISION_CLOCK_CELLS ?= BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 REVISION_CLOCK_LEAF ?= BUFx8_ASAP7_75t_L
 REVISION_CLOCK_SLEW ?= 50
+# A single SRAM clock pin needs no BUFx8, and 1.1 drove each with a BUFx4f
+REVISION_SRAM_CLOCK_CELL ?= BUFx4f_ASAP7_75t_L
 
 # Repair, in ps
-# Hold is repaired to the flow's 3 ps plus the largest flow-to-sign-off
+# Setup repair overshot a margin of 25 ps by 18 ps at the tree, and sign-off
+# read the base 5.7 ps better than the flow's routed layout (+50.9 ps), so a
+# margin of 10 ps still holds sign-off above +25 ps, with fewer cells sized
+# up. Hold is repaired to the flow's 3 ps plus the largest flow-to-sign-off
 # difference measured per corner on each revision's 1.1 layout.
-REVISION_SETUP_MARGIN ?= 25
+REVISION_SETUP_MARGIN ?= 10
+# Further options of every setup repair
+REVISION_SETUP_OPTIONS ?=
 BASE_RECOVERED_HOLD_DIFFERENCE ?= 4.5
 FINAL_RECOVERED_HOLD_DIFFERENCE ?= 4.5
 revision_hold_difference = $(if $(filter base,$(1)),$(BASE_RECOVERED_HOLD_DIFFERENCE),$(FINAL_RECOVERED_HOLD_DIFFERENCE))
 
 revision_settings = RECOVERED_CLOCK_ROOT=$(REVISION_CLOCK_ROOT) RECOVERED_CLOCK_CELLS="$(REVISION_CLOCK_CELLS)" \
 	RECOVERED_CLOCK_SLEW=$(REVISION_CLOCK_SLEW) RECOVERED_CLOCK_LEAF=$(REVISION_CLOCK_LEAF) RECOVERED_GATE_LEAVES= \
-	RECOVERED_SRAM_CLOCK_CELL=$(RECOVERED_SRAM_CLOCK_CELL) RECOVERED_SRAM_HOLD_AIM=$(RECOVERED_SRAM_HOLD_AIM) \
+	RECOVERED_SRAM_CLOCK_CELL=$(REVISION_SRAM_CLOCK_CELL) RECOVERED_SRAM_HOLD_AIM=$(RECOVERED_SRAM_HOLD_AIM) \
 	RECOVERED_SRAM_SHORT_ALLOWED=$(RECOVERED_SRAM_SHORT_ALLOWED) RECOVERED_SRAM_SETUP_FLOOR=$(RECOVERED_SRAM_SETUP_FLOOR) \
 	RECOVERED_SRAM_HOLD_OUT_FLOOR=$(RECOVERED_SRAM_HOLD_OUT_FLOOR) \
 	RECOVERED_HOLD_DIFFERENCE=$(call revision_hold_difference,$(1)) RECOVERED_HOLD_PASSES=$(RECOVERED_HOLD_PASSES) \
-	RECOVERED_HOLD_OPTIONS="$(RECOVERED_HOLD_OPTIONS)" RECOVERED_HOLD_CELLS="$(RECOVERED_HOLD_CELLS)"
+	RECOVERED_HOLD_OPTIONS="$(RECOVERED_HOLD_OPTIONS)" RECOVERED_HOLD_CELLS="$(RECOVERED_HOLD_CELLS)" \
+	REVISION_SETUP_OPTIONS="$(REVISION_SETUP_OPTIONS)"
 
 # Sub-make of one revision
 # The frame reaches the floorplan script through FINAL_FRAME, which is set
@@ -54,18 +65,21 @@ revision_settings = RECOVERED_CLOCK_ROOT=$(REVISION_CLOCK_ROOT) RECOVERED_CLOCK_
 revision_make = $(MAKE) --no-print-directory SYNTH_DIR=$(call revision_synth,$(1)) \
 	RTL_FILES="$(call revision_rtl,$(1))" SYNTH_RTL_FILES="$(call revision_rtl,$(1))" SYNTH_RTL_DEPS= \
 	FLOW_RESULTS=$(call revision_flow,$(1)) FLOW_REPORTS=$(call revision_flow,$(1))/reports \
-	FLOW_LOGS=$(call revision_flow,$(1))/logs LAYOUT_STAGE=$(REVISION_LAYOUT_STAGE) PNR_THREADS=$(REVISION_THREADS) \
+	FLOW_LOGS=$(call revision_flow,$(1))/logs LAYOUT_STAGE=$(REVISION_LAYOUT_STAGE) PNR_THREADS=$(REVISION_THREADS) FLOW_THREADS=$(REVISION_THREADS) \
 	FLOORPLAN_SCRIPT=eco/final_floorplan.tcl FLOORPLAN_INPUTS=$(call revision_frame,$(1)) \
 	REVISION_FRAME=$(call revision_frame,$(1)) \
 	SCRIPT_PLACE=grade/place.tcl SCRIPT_PLACE_INPUTS=grade/spare_groups.tcl \
-	SCRIPT_CTS=recovered/cts.tcl SCRIPT_CTS_INPUTS="recovered/clock_levels.tcl recovered/sram_clock.tcl" \
-	SCRIPT_ROUTE=recovered/route.tcl SCRIPT_ROUTE_INPUTS=recovered/extraction.tcl \
+	SCRIPT_CTS=recovered/revision_cts.tcl \
+	SCRIPT_CTS_INPUTS="recovered/revision_repair.tcl recovered/cts.tcl recovered/clock_levels.tcl recovered/sram_clock.tcl" \
+	SCRIPT_ROUTE=recovered/revision_route.tcl \
+	SCRIPT_ROUTE_INPUTS="recovered/revision_repair.tcl recovered/route.tcl recovered/extraction.tcl" \
 	SETUP_MARGIN=$(REVISION_SETUP_MARGIN) HOLD_MARGIN=$(shell echo "3 + $(call revision_hold_difference,$(1))" | bc) \
 	STAGE_EXTRA='$(SPARE_SETTINGS) $(call revision_settings,$(1))' \
 	$(call revision_settings,$(1)) RECOVERED_SUBMAKE=1 REVISION_SUBMAKE=1
 
 ifdef REVISION_SUBMAKE
 FINAL_FRAME := $(REVISION_FRAME)
+export REVISION_SETUP_OPTIONS
 endif
 
 # Frame of each released layout
@@ -108,19 +122,26 @@ $(1)-recovered-layout: $(1)-recovered-frame
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
 
-# Clock tree trial on the base's placement
-# Give REVISION_TRIAL a name and the REVISION_CLOCK_* settings to try; the
-# tree is built on a copy of the base's placement in a folder of its own.
-# Trials share the base's stamps, so run them one after another.
+# Clock tree and repair trials on a revision's placement
+# Give REVISION_TRIAL a name and the REVISION_* settings to try; the tree is
+# built on a copy of the revision's placement in a folder of its own.
+# Trials share the revision's stamps, so run them one after another. A
+# trial of the repair settings gives a later REVISION_TRIAL_STAGE.
 REVISION_TRIAL ?= trial
-REVISION_TRIAL_DIR = $(call revision_dir,base)/trials/$(REVISION_TRIAL)
-.PHONY: base-recovered-tree-trial
-base-recovered-tree-trial:
-	test -f $(call revision_flow,base)/3_place.odb
-	$(call revision_make,base) FLOW_RESULTS=$(REVISION_TRIAL_DIR) FLOW_REPORTS=$(REVISION_TRIAL_DIR)/reports \
-		FLOW_LOGS=$(REVISION_TRIAL_DIR)/logs START_PLACE=$(call revision_flow,base)/3_place \
-		$(REVISION_TRIAL_DIR)/4_cts.odb
-	grep -E '^(sram clock gen|clock level)|CTS-0901|worst slack|^Clock ' $(REVISION_TRIAL_DIR)/logs/4_cts.log
+REVISION_TRIAL_STAGE ?= 4_cts
+revision_trial_dir = $(call revision_dir,$(1))/trials/$(REVISION_TRIAL)
+
+define revision_trial_rules
+.PHONY: $(1)-recovered-tree-trial
+$(1)-recovered-tree-trial:
+	test -f $(call revision_flow,$(1))/3_place.odb
+	$$(call revision_make,$(1)) FLOW_RESULTS=$$(call revision_trial_dir,$(1)) \
+		FLOW_REPORTS=$$(call revision_trial_dir,$(1))/reports FLOW_LOGS=$$(call revision_trial_dir,$(1))/logs \
+		START_PLACE=$(call revision_flow,$(1))/3_place $$(call revision_trial_dir,$(1))/$$(REVISION_TRIAL_STAGE).odb
+	grep -E '^(sram clock gen|clock level)|CTS-0901|worst slack|^Clock ' $$(call revision_trial_dir,$(1))/logs/4_cts.log
+
+endef
+$(foreach revision,$(REVISIONS),$(eval $(call revision_trial_rules,$(revision))))
 
 # Clock balance of both recovered revisions
 # A chip balances one tree for whichever revision it carries, so the mean
@@ -142,3 +163,5 @@ revisions-balance:
 revisions-balance-fault:
 	@echo "== clock balance with a limit of 0.01 ps"
 	! $(call revision_balance,0.01)
+
+include recovered/revision_checks.mk

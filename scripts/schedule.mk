@@ -48,8 +48,8 @@ schedule_checks_final := $(addprefix final-,$(OWN_CHECKS)) final-compare
 schedule_checks_grade := grade-checks
 schedule_checks_four := four-lane-checks
 schedule_checks_recovered := recovered-checks
-schedule_checks_base-recovered := base-recovered-checks base-recovered-compare
-schedule_checks_final-recovered := final-recovered-checks final-recovered-compare
+schedule_checks_base-recovered := base-recovered-checks
+schedule_checks_final-recovered := final-recovered-checks
 
 # Command of a check: the final revision's own checks run in its sub-make
 schedule_command = $(if $(filter final-compare final-recovered-%,$(1)),$(SCHEDULE_MAKE) $(1),$(if \
