@@ -280,15 +280,48 @@ ci-grade: grade-rtl
 	$(MAKE) grade-synth
 	$(MAKE) spare-clocks-selftest
 
-ci: signoff-design
-	$(MAKE) ci-final
-	$(MAKE) ci-place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) flow-check
-	$(MAKE) ci-grade
-	$(MAKE) ci-four-lane
-	$(MAKE) ci-recovered
+# The recovered revisions' locks and the faults that need no layout
+.PHONY: ci-revisions
+ci-revisions:
+	@echo "== lock of the recovered base and final revisions"
+	$(SIGNOFF) run $(call revision_config,base) --only lock --out build/signoff/ci_base_recovered
+	$(SIGNOFF) run $(call revision_config,final) --only lock --out build/signoff/ci_final_recovered
+	$(MAKE) --no-print-directory schedule-times-fault
+
+# CI steps in groups that share no file, side by side
+# Every make below a group runs its targets one at a time. The recovered
+# clock tree starts once the derivative is placed, and leaves the
+# placement's stamps to ci-four-lane, which checks them at the same time.
+CI_JOBS ?= 4
+ifdef CI_SERIAL
+.NOTPARALLEL:
+endif
+
+.PHONY: ci-rtl ci-base ci-four-lane-placed ci-four-lane-group ci-recovered-group
+
+ci-rtl:
+	$(MAKE) CI_SERIAL=1 signoff-design
+	$(MAKE) CI_SERIAL=1 ci-final
+	$(MAKE) CI_SERIAL=1 ci-grade
+	$(MAKE) CI_SERIAL=1 ci-revisions
+
+ci-base:
+	$(MAKE) CI_SERIAL=1 ci-place
+	$(MAKE) CI_SERIAL=1 equiv
+	$(MAKE) CI_SERIAL=1 early
+	$(MAKE) CI_SERIAL=1 flow-check
+
+ci-four-lane-placed:
+	$(MAKE) CI_SERIAL=1 four-lane-place
+
+ci-four-lane-group: ci-four-lane-placed
+	$(MAKE) CI_SERIAL=1 ci-four-lane
+
+ci-recovered-group: ci-four-lane-placed
+	$(MAKE) CI_SERIAL=1 ci-recovered RECOVERED_START=
+
+ci:
+	$(MAKE) -j$(CI_JOBS) ci-rtl ci-base ci-four-lane-group ci-recovered-group
 	@echo "ci: every step passed"
 
 # Four-state check of the control outputs after reset
