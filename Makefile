@@ -225,7 +225,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_UNITS) signoff-units || true
 	@python3 scripts/schedule_times.py $(SCHEDULE_DIR)/times.txt
 	@failed=""; \
-	for unit in $(SCHEDULE_LAYOUTS) released balance; do \
+	for unit in $(SCHEDULE_UNITS); do \
 	    if [ ! -f $(SCHEDULE_DIR)/$$unit.done ]; then failed="$$failed $$unit(not-finished)"; fi; \
 	    if [ -f $(SCHEDULE_DIR)/$$unit.failed ]; then failed="$$failed $$(tr '\n' ' ' < $(SCHEDULE_DIR)/$$unit.failed)"; fi; \
 	done; \

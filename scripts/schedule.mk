@@ -5,10 +5,22 @@
 # units of a parallel make. A unit starts once the units that it reads are
 # done, and at most SIGNOFF_UNITS run at once. Each layout stage keeps the
 # thread count that its stamp holds, so the released layouts rebuild as
-# released whatever the order. A sign-off run peaked at about 10 GB, and a
-# layout at under 4 GB, so three units fit the 47 GB of the machine.
+# released whatever the order.
+#
+# A whole sign-off run on all 15 cores peaked at 31 GB, and two runs at 7
+# cores each, side by side, took all 47 GB of the machine until one was
+# killed. The sign-off runs so go in one lane, each after the one before
+# it, on every core, while layouts and own checks run beside them.
 SIGNOFF_UNITS ?= 3
 SCHEDULE_DIR := build/signoff/schedule
+
+# Sign-off lane, in the order in which the layouts are ready
+schedule_lane_four := base
+schedule_lane_base-recovered := four
+schedule_lane_recovered := base-recovered
+schedule_lane_final := recovered
+schedule_lane_grade := final
+schedule_lane_final-recovered := grade
 
 # Each unit's makes run their own targets one at a time, as they do alone
 SCHEDULE_MAKE = $(MAKE) --no-print-directory -j1
@@ -69,7 +81,8 @@ schedule_timed = start=$$(date +%s); status=0; $(2) || status=$$?; \
 schedule_check = { $(call schedule_timed,$(2),$(call schedule_command,$(2))) || echo "$(2)" >> $(SCHEDULE_DIR)/$(1).failed; };
 
 .PHONY: signoff-sources signoff-units $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS)) \
-	$(addprefix schedule-run-,$(SCHEDULE_LAYOUTS)) schedule-released schedule-balance
+	$(addprefix schedule-signoff-,$(SCHEDULE_LAYOUTS)) $(addprefix schedule-checks-,$(SCHEDULE_LAYOUTS)) \
+	schedule-released schedule-balance
 
 # Copies of the RTL, then every netlist, three at a time
 signoff-sources:
@@ -84,14 +97,19 @@ schedule-layout-$(1): $(addprefix schedule-layout-,$(schedule_after_$(1)))
 	@mkdir -p $(SCHEDULE_DIR)
 	@$$(call schedule_timed,layout-$(1),$$(schedule_layout_$(1)))
 
-# The run notes each failure and goes on, so that every check runs
-schedule-run-$(1): schedule-layout-$(1)
+# Runs and checks note each failure and go on, so that every check runs
+schedule-signoff-$(1): schedule-layout-$(1) $(addprefix schedule-signoff-,$(schedule_lane_$(1)))
 	@echo "== sign-off of $(1)"
-	@rm -f $(SCHEDULE_DIR)/$(1).failed $(SCHEDULE_DIR)/$(1).done
-	@{ $$(call schedule_timed,signoff-$(1),$(SIGNOFF) run $$(schedule_config_$(1)) $$(schedule_flags_$(1))) \
-	    || echo "signoff-$(1)" >> $(SCHEDULE_DIR)/$(1).failed; }
-	@$$(foreach check,$$(schedule_checks_$(1)),$$(call schedule_check,$(1),$$(check)))
-	@touch $(SCHEDULE_DIR)/$(1).done
+	@rm -f $(SCHEDULE_DIR)/$(1)-signoff.failed $(SCHEDULE_DIR)/$(1)-signoff.done
+	@{ $$(call schedule_timed,signoff-$(1),$(SIGNOFF) run $$(schedule_config_$(1)) \
+	    $$(schedule_flags_$(1))) || echo "signoff-$(1)" >> $(SCHEDULE_DIR)/$(1)-signoff.failed; }
+	@touch $(SCHEDULE_DIR)/$(1)-signoff.done
+
+schedule-checks-$(1): schedule-layout-$(1)
+	@echo "== own checks of $(1)"
+	@rm -f $(SCHEDULE_DIR)/$(1)-checks.failed $(SCHEDULE_DIR)/$(1)-checks.done
+	@$$(foreach check,$$(schedule_checks_$(1)),$$(call schedule_check,$(1)-checks,$$(check)))
+	@touch $(SCHEDULE_DIR)/$(1)-checks.done
 
 endef
 $(foreach layout,$(SCHEDULE_LAYOUTS),$(eval $(call schedule_rules,$(layout))))
@@ -103,12 +121,15 @@ schedule-released: $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS))
 
 # Clock balance of the recovered pair, once the clock reports of all four
 # three-lane revisions stand
-schedule-balance: schedule-run-base schedule-run-final schedule-run-base-recovered schedule-run-final-recovered
+schedule-balance: schedule-checks-base schedule-checks-final schedule-checks-base-recovered \
+	schedule-checks-final-recovered
 	@rm -f $(SCHEDULE_DIR)/balance.failed $(SCHEDULE_DIR)/balance.done
 	@$(call schedule_check,balance,revisions-balance)
 	@touch $(SCHEDULE_DIR)/balance.done
 
-signoff-units: $(addprefix schedule-run-,$(SCHEDULE_LAYOUTS)) schedule-released schedule-balance
+SCHEDULE_UNITS := $(foreach layout,$(SCHEDULE_LAYOUTS),$(layout)-signoff $(layout)-checks) released balance
+signoff-units: $(foreach layout,$(SCHEDULE_LAYOUTS),schedule-signoff-$(layout) schedule-checks-$(layout)) \
+	schedule-released schedule-balance
 
 # Expect the times report to fail on a line that it cannot read
 .PHONY: schedule-times-fault
