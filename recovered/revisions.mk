@@ -38,12 +38,13 @@ REVISION_CLOCK_SLEW ?= 50
 REVISION_SRAM_CLOCK_CELL ?= BUFx4f_ASAP7_75t_L
 
 # Repair, in ps
-# Setup repair overshot a margin of 25 ps by 18 ps at the tree, and sign-off
-# read the base 5.7 ps better than the flow's routed layout (+50.9 ps), so a
-# margin of 10 ps still holds sign-off above +25 ps, with fewer cells sized
-# up. Hold is repaired to the flow's 3 ps plus the largest flow-to-sign-off
-# difference measured per corner on each revision's 1.1 layout.
-REVISION_SETUP_MARGIN ?= 10
+# Setup repair overshot its margin by about 20 ps at the tree, and sign-off
+# read the base 8.6 ps better than the flow's routed layout (+40.9 ps at a
+# margin of 10 ps), so the flow's own margin of 0 ps still holds sign-off
+# above +25 ps, with fewer cells sized up. Hold is repaired to the flow's
+# 3 ps plus the largest flow-to-sign-off difference measured per corner on
+# each revision's 1.1 layout.
+REVISION_SETUP_MARGIN ?= 0
 # Further options of every setup repair
 REVISION_SETUP_OPTIONS ?=
 BASE_RECOVERED_HOLD_DIFFERENCE ?= 4.5
