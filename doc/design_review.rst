@@ -720,3 +720,139 @@ Findings of the recovered layout
      - None. Sign-off allows the port registers 55.6 ps, and the
        integration notes give the new figures.
      - Sign-off's clock items; ``make recovered-check-clock-report``.
+
+Review of the base and final recovery plan
+------------------------------------------
+
+The plan to lay out the base and final revisions again by the recovered
+recipe, in release 1.1's frame, was reviewed before work on it started.
+Each finding below has the run or check that covers it. The figures come
+from ``runs/024_released_layouts_measured.rst``,
+``runs/025_recovered_revisions.rst`` and
+``runs/026_ci_and_signoff_schedule.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BR-01
+     - Base and final each pick their own tree and are placed anew, so
+       their mean register arrivals part, and a chip balanced for one
+       revision would shift its hold at the neighbouring blocks when the
+       other is swapped in.
+     - high
+     - The tree settings were chosen by trial on the base, and every
+       candidate was also built on the final to 6_final and judged by the
+       clock report's mean arrival at the port registers. Levels without
+       BUFx12f and a 55 ps slew aim drew less clock power on the base but
+       put the final's port registers 43 and 30 ps later, so the derivative's
+       settings stand. The recovered pair lies 3.2, 0.2 and
+       1.1 ps apart at SS, TT and FF (1.1: 3.1, 2.6 and 2.5 ps by the
+       same report). The views take the early derate in the margin step.
+     - ``make revisions-balance`` and its fault target; the clock report of
+       each layout; the view checks and wrapper range; the integration
+       notes.
+   * - BR-02
+     - The targets of 2,500 fewer placed cells and 30% of the hold cells
+       fail at the plan's own low estimate.
+     - medium
+     - H was measured first (6,542 and 6,649 hold cells), and the goals
+       were set from it and committed before any recovered layout was
+       judged: at most 67,133 and 68,973 placed cells, and hold cells at
+       most 2,289 and 2,327. The recovered layouts place 64,633 and
+       65,932 cells, with 1,441 and 1,299 hold cells.
+     - ``make released-measure`` on 1.1; ``make base-recovered-measure``
+       and ``final-recovered-measure``; the ``placed_cells`` goals.
+   * - BR-03
+     - A serial ``make signoff`` of seven configurations takes about 300
+       minutes, and faster thread counts would break the released hashes.
+     - medium
+     - ``make signoff`` runs layouts, sign-off runs and own checks as units
+       of a parallel make, after the sources. Released stages keep the
+       thread counts in their stamps. One sign-off run peaked at 31 GB and
+       two side by side ran the machine out of memory, so the sign-off runs
+       go in one lane on every core, with layouts and checks beside them.
+     - Run 026; the release run's schedule times and the released checks
+       of 1.1 to 1.4.
+   * - BR-04
+     - CI had grown from 926 to 1,349 s, untraced.
+     - medium
+     - Traced step by step: only the recovered tree (85 s) was new work,
+       and the rest followed the machine's load. CI now runs four groups
+       side by side, with the new configurations' locks and the schedule
+       report's fault; their layouts run only in ``make signoff``.
+     - CI in a fresh clone: 960 s beside a whole sign-off run (run 026).
+
+Findings of the recovered revisions
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BR-F1
+     - The flow chose each port budget's reference register when it read
+       the constraints at the tree stage, and sign-off chooses it on the
+       routed layout. With a 10 ps setup margin the base missed hold by
+       1.25 ps at FF on ``coef_data[25]`` into the ingress register.
+     - high
+     - The recovered revisions read the constraints again before hold
+       repair, so the port budgets count from the routed tree's mean
+       arrival.
+     - Sign-off's hold items of both revisions.
+   * - BR-F2
+     - Every spare flop now hangs on the ungated clock, as asked, so the
+       98 spare flops draw 0.111 mW against 0.049 mW gated in 1.1, and
+       setup repair sizes up about 70 flops. The base's power goal of
+       67.0 mW leaves no room for either.
+     - medium
+     - A setup margin of 0 ps and BUFx4f SRAM clock buffers bring the base
+       to 66.994 mW, within its goal by 0.006 mW. The final stays at
+       67.777 mW against 67.7 mW after the same attempts and stands in
+       ``tb/pending``, and runs without the release bars.
+     - ``make base-recovered-measure`` (power by group); sign-off's power
+       and goal.
+   * - BR-F3
+     - The scan-shift check's tracer stopped at two clock inverters that
+       setup repair put on a scan net of the final revision.
+     - low
+     - The tracer follows CKINV cells as inverters; the simulation had
+       shifted the chain in full.
+     - ``make final-recovered-check-scan-shift`` and the scan-shift fault.
+   * - BR-F4
+     - The hold-cell report counted 16 hold buffers of a global-route
+       repair that the router took back.
+     - low
+     - A repair that the router takes back counts no hold buffers.
+     - ``make base-recovered-measure``; the hold-buffer fault targets.
+
+1.4's findings on three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HR-F3 (148 hold cells on SRAM write inputs): on three lanes with BUFx8 SRAM
+clock buffers, every SRAM again took the first buffer below its lane's gate,
+and on three lanes with BUFx4f buffers the rate tables take a later tap
+than the coefficient buffers and cost records. 229 and 195 hold cells remain
+on SRAM inputs of the recovered base and final (3,856 and 3,777 in 1.1,
+148 on the derivative). The base's first layout, with BUFx8 buffers, had
+about 160: the weaker buffer clocks the SRAMs later and costs some 70
+SRAM-input hold cells, which draw about 0.002 mW against the 0.013 mW that
+the buffers save.
+
+HR-F4 (tree skew 49.4 ps): the recovered base's tree reads 46.6 ps of skew across the
+registers and its port registers lie up to 29.4 ps off the mean at sign-off
+(final 50.0 and 30.3 ps; 1.1: 24.6 and 11.8 ps), within sign-off's 55.6 ps.
+On three lanes no trial found a setting with less skew and less clock power
+that kept the pair balanced: a 45 ps slew aim reached 15.7 ps of skew at the
+tree but drew 0.8 mW more. The recipe keeps the skew that the power goal
+pays for.

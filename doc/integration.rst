@@ -427,6 +427,114 @@ the pin shapes and layers, the pin order and the power grid, and ``make
 final-compare`` found every one of them identical on the two routed layouts
 (1,814 rows, 9 macros, 5,245 taps, 220 pins).
 
+Recovered base and final revisions
+----------------------------------
+
+The recovered revisions (configurations ``brocket_rdoq-recovered`` and
+``brocket_rdoq-final-recovered``) are the databases to hand off. Each is
+its 1.1 revision's fixed-RTL netlist placed and routed again in release
+1.1's frame, with the recovered derivative's clock tree and repairs. The
+outline, rows, macros, taps, pins, pin order, grid, M9 power pins and bump
+feed points are 1.1's, and ``make base-recovered-compare`` and
+``final-recovered-compare`` show them equal to each 1.1 layout. The ports,
+modes, budgets and reset are those above, so the chip's wiring and
+constraints stay as they are. What changes is the clock, the power and the
+views.
+
+The chip balances one tree for whichever revision it carries, so both
+recovered revisions were built with the same tree settings and checked for
+the same mean clock arrival at their port registers, the registers that
+the block's data ports reach without another register between. ``make
+revisions-balance`` compares the own clock reports of both layouts and
+fails when they part by more than 5 ps at any corner.
+
+.. list-table:: Mean clock arrival from the ``clk`` pin, func mode (clock report)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - registers
+     - base 1.1
+     - final 1.1
+     - recovered base
+     - recovered final
+   * - port registers, SS
+     - 261.2 ps
+     - 264.3 ps
+     - 256.7 ps
+     - 253.5 ps
+   * - port registers, TT
+     - 196.1 ps
+     - 198.7 ps
+     - 187.8 ps
+     - 187.6 ps
+   * - port registers, FF
+     - 159.3 ps
+     - 161.8 ps
+     - 149.1 ps
+     - 150.2 ps
+   * - all registers, SS
+     - 263.2 ps
+     - 262.5 ps
+     - 271.1 ps
+     - 266.1 ps
+
+The recovered pair's port registers lie 3.2, 0.2 and 1.1 ps
+apart at SS, TT and FF (1.1's pair: 3.1, 2.6 and 2.5 ps by the same
+report). Against 1.1, the recovered revisions clock their port registers
+4 to 12 ps earlier, so a chip tree balanced for 1.1 sees the block's
+outputs that much earlier and its inputs captured that much earlier: give
+the neighbouring blocks' hold that margin, or balance the chip's tree for
+the recovered pair. The mean over all registers, from which sign-off counts
+the port budgets, moved the other way, later by 7.9 ps on the base and 3.7 ps on the final at SS, and sign-off's budgets follow it.
+
+Every SRAM is clocked below its lane's gate through a BUFx4f of its own,
+before its port registers: by 25 to 52 ps at SS and 19 to 35 ps at FF on
+the recovered base (26 to 57 ps and 21 to 36 ps on the final), where 1.1 clocked them 11
+to 36 ps after.
+
+.. list-table:: Power of the recovered revisions, workload run at TT, functional mode
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - recovered base
+     - recovered final
+   * - power (1.1)
+     - 66.99 mW (68.00)
+     - 67.78 mW (68.69)
+   * - clock tree buffers (1.1)
+     - 5.97 mW (6.70)
+     - 6.24 mW (6.76)
+   * - hold cells (1.1)
+     - 0.04 mW (0.44)
+     - 0.04 mW (0.48)
+   * - flops, of them the 98 spare flops
+     - 10.88 mW, 0.11 mW
+     - 11.15 mW, 0.11 mW
+   * - worst drop
+     - 2.75%
+     - 2.76%
+
+``make base-recovered-views`` and ``final-recovered-views`` write each
+revision's views with the rules, constraints and drive and load range of
+1.1's, under ``base_recovered`` and ``final_recovered``. The margin step
+takes the constraints' early derate, as the recovered derivative's does, and
+every port check of the delivered models lies at least 2.00 ps below flat
+at the four corners of the range. ``make base-recovered-views-fault`` and
+``final-recovered-views-fault`` see the six faults, and outside the range,
+with ``HB1xp67_ASAP7_75t_R`` drivers into 16 fF, the models read up to
+4.6 ps (base) and 4.9 ps (final) optimistic. Each LEF equals its 1.1
+revision's. ``rst_n`` has no hold check in these views either, for the
+reason given under `Recovered layout`_.
+
+``make base-recovered-handoff`` and ``final-recovered-handoff`` gather the
+packages into ``build/base_recovered/handoff`` and
+``build/final_recovered/handoff`` once each whole sign-off run's report
+exists: 21 files each, with the fixed-RTL netlist, the RTL list that
+synthesis read and a manifest line ``layout    placement, clock tree,
+repair and routing rebuilt in the frame of release 1.1``. The target fails
+when the DEF handed off is release 1.1's.
+
 1 GHz grade
 -----------
 

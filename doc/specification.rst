@@ -1123,3 +1123,45 @@ released.
 The 88.3 mW rests on the removed cells' own power in run 020: 0.51 mW for
 the hold buffers and 9.51 mW for the tree's buffers, of which sizing by
 level recovers more than the 1 mW asked.
+
+Recovered base and final revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's base and final layouts carry 6,542 and 6,649 hold cells
+(``runs/024_released_layouts_measured.rst``), more than half of them on
+SRAM inputs, because every SRAM was clocked 11 to 36 ps after its port
+registers. Both revisions are laid out again from their fixed-RTL netlists
+in 1.1's frame, each as a configuration of its own
+(``signoff/brocket_rdoq_recovered.toml``,
+``signoff/brocket_rdoq_final_recovered.toml``), and 1.1 stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - plan
+   * - frame
+     - 1.1's outline, rows, macros, taps, pins, pin order, grid on M1 to M9
+       and bump feed points, read from each revision's ``8_eco`` layout
+   * - new
+     - placement, spare groups before the tree with every spare flop on
+       the ungated clock, 16 chains in 1.1's scan pin order, tree, repairs
+       and routing
+   * - clock tree
+     - the recovered derivative's, chosen again by trial on the base and
+       taken by the final; both revisions' mean arrival at their port
+       registers within 5 ps of each other at SS, TT and FF
+   * - SRAM clocks
+     - below the lane's gate through a BUFx4f, by the derivative's rule
+   * - setup repair
+     - at the tree and on global routes, so that sign-off's setup at SS
+       stays at +25 ps or more
+   * - hold repair
+     - once, after detailed routing, on the extraction read for each
+       corner, to the flow's 3 ps plus each revision's measured 4.5 ps, with
+       the constraints read again first
+   * - own goals
+     - hold cells at most 0.35 H (2,289 and 2,327), placed cells at most
+       1.1's less 0.4 H (67,133 and 68,973), workload power at most 67.0
+       and 67.7 mW; every target of the specification still met
