@@ -365,3 +365,47 @@ blank cell was not recorded by that run.
      - 15,022 (routed, recovered)
      - 43,401
      - ``023_release_1_4.rst``
+   * - release 1.1's base and final layouts measured before recovery
+     - hold cells, SRAM clocks, power by group, hold difference
+     - +26.7 (sign-off, base)
+     - 0
+     - +8.3 (sign-off, base)
+     - 0
+     - 0
+     - 69,750 (placed, base)
+     - 12,058 (routed, base)
+     - 32,610
+     - ``024_released_layouts_measured.rst``
+   * - recovered base revision in 1.1's frame
+     - whole sign-off ``--record``, PASS, goals 3 of 3
+     - +29.2 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 64,633 (placed)
+     - 11,544 (routed)
+     - 32,610
+     - ``025_recovered_revisions.rst``
+   * - recovered final revision in 1.1's frame
+     - whole sign-off ``--record``, power goal missed and pending
+     - +29.6 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 65,932 (placed)
+     - 11,775 (routed)
+     - 32,610
+     - ``025_recovered_revisions.rst``
+   * - CI traced and run side by side; sign-off schedule
+     - ``make ci`` in a fresh clone, 960 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``026_ci_and_signoff_schedule.rst``
