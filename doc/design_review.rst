@@ -786,7 +786,8 @@ from ``runs/024_released_layouts_measured.rst``,
        and the rest followed the machine's load. CI now runs four groups
        side by side, with the new configurations' locks and the schedule
        report's fault; their layouts run only in ``make signoff``.
-     - CI in a fresh clone: 960 s beside a whole sign-off run (run 026).
+     - CI in a fresh clone: 474 s on an idle machine, 960 s beside a
+       whole sign-off run (run 026).
 
 Findings of the recovered revisions
 -----------------------------------

@@ -98,8 +98,9 @@ same inputs at once no longer race.
 
 ``.ci/run`` passed in a fresh clone of ``c39eb39`` (the commit that moved
 CI to groups) in 962 s, with ``make ci`` 960 s, while a whole sign-off run,
-own checks and views ran beside it (load 19 to 38). That is within the 20
-minutes asked; it was not timed on an idle machine.
+own checks and views ran beside it (load 19 to 38). Later, ``.ci/run`` passed in a fresh clone of ``492e2f2`` on an otherwise
+idle machine (load 0.1 at the start) in 476 s, with ``make ci`` 474 s. Both
+are within the 20 minutes asked.
 
 Sign-off schedule
 -----------------
@@ -137,7 +138,7 @@ the whole time.
 Not checked
 -----------
 
-- Neither CI time was taken on an idle machine.
+- The trace's two runs (1,129 and 1,349 s) were not on an idle machine.
 - The whole schedule has not run yet. Its first run is the release run of
   1.5, whose record gives the units' times and the peak memory of a
   sign-off run with layouts and own checks beside it.
