@@ -282,7 +282,7 @@ the same figures:
      - 68.00
      - 66.99 (67.0)
      - 68.69
-     - 67.78 (67.7) (67.7)
+     - 67.78 (67.7)
    * - setup at SS, func, ps (at least +25)
      - +26.7
      - +29.2
@@ -310,7 +310,7 @@ the same figures:
      - 2.76
    * - SLVT share (own check)
      - 
-     - 8.1%
+     - 7.1%
      - 
      - 7.2%
 
