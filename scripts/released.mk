@@ -11,7 +11,8 @@ GDS_DIGEST = $(KLAYOUT_PYTHON) scripts/gds_digest.py
 # Layouts as digest name and GDS path below the build folder
 RELEASED_GDS := release_1_1_base:flow/8_eco.gds release_1_1_final:final/flow/8_eco.gds \
 	release_1_2_grade:grade/flow/6_final.gds release_1_3_four_lane:four_lane/flow/6_final.gds \
-	release_1_4_recovered:four_lane_recovered/flow/6_final.gds
+	release_1_4_recovered:four_lane_recovered/flow/6_final.gds \
+	release_1_5_base:base_recovered/flow/6_final.gds release_1_5_final:final_recovered/flow/6_final.gds
 
 RELEASED_GRADE_HASHES := runs/release_1_2.sha256
 RELEASED_GRADE_FILES := grade/synth/$(TOP).v grade/flow/6_final.v grade/flow/6_final.def
@@ -172,3 +173,40 @@ released-recovered-check-fault:
 	[ "$$(grep -c ': FAILED$$' $(RELEASED_GDS_DIR)/recovered_fault/check.log)" -eq 1 ]
 	grep ': FAILED$$' $(RELEASED_GDS_DIR)/recovered_fault/check.log
 	@echo "released-recovered-check-fault: the changed DEF was found"
+
+# Netlists and DEFs of the recovered base and final revisions
+# Their synthesized netlists are release 1.1's fixed-RTL netlists, which
+# released-check covers; they are hashed here again so that the release 1.5
+# record stands alone. The GDS files join the digests above.
+RELEASED_REVISIONS_HASHES := runs/release_1_5.sha256
+RELEASED_REVISIONS_FILES := synth_fixed/$(TOP).v base_recovered/flow/6_final.v base_recovered/flow/6_final.def \
+	final/synth_fixed/$(TOP).v final_recovered/flow/6_final.v final_recovered/flow/6_final.def
+
+.PHONY: released-revisions-record released-revisions-check released-revisions-check-fault
+
+released-revisions-record:
+	{ echo "# sha256 of the release 1.5 recovered base and final netlists and DEFs, written by make released-revisions-record"; \
+	  sha256sum $(addprefix $(RELEASED_BUILD)/,$(RELEASED_REVISIONS_FILES)) | sed 's|  $(RELEASED_BUILD)/|  build/|'; } \
+		> $(RELEASED_REVISIONS_HASHES).new
+	mv $(RELEASED_REVISIONS_HASHES).new $(RELEASED_REVISIONS_HASHES)
+
+released-revisions-check:
+	@echo "== rebuilt 1.5 recovered netlists and DEFs against $(RELEASED_REVISIONS_HASHES)"
+	[ "$$(grep -vc '^#' $(RELEASED_REVISIONS_HASHES))" -eq 6 ]
+	grep -v '^#' $(RELEASED_REVISIONS_HASHES) | sha256sum --strict -c -
+
+# Change one line of a copy of the recovered final's routed netlist and
+# expect the check to fail on that file alone
+released-revisions-check-fault:
+	@echo "== rebuilt 1.5 recovered check with one netlist line changed"
+	mkdir -p $(RELEASED_GDS_DIR)/revisions_fault
+	sed '0,/^ *wire /s/^ *wire /wire changed_/' build/final_recovered/flow/6_final.v \
+		> $(RELEASED_GDS_DIR)/revisions_fault/6_final.v
+	! cmp -s build/final_recovered/flow/6_final.v $(RELEASED_GDS_DIR)/revisions_fault/6_final.v
+	grep -v '^#' $(RELEASED_REVISIONS_HASHES) \
+		| sed 's|build/final_recovered/flow/6_final.v|$(RELEASED_GDS_DIR)/revisions_fault/6_final.v|' \
+		> $(RELEASED_GDS_DIR)/revisions_fault/hashes.txt
+	! sha256sum --strict -c $(RELEASED_GDS_DIR)/revisions_fault/hashes.txt > $(RELEASED_GDS_DIR)/revisions_fault/check.log 2>&1
+	[ "$$(grep -c ': FAILED$$' $(RELEASED_GDS_DIR)/revisions_fault/check.log)" -eq 1 ]
+	grep ': FAILED$$' $(RELEASED_GDS_DIR)/revisions_fault/check.log
+	@echo "released-revisions-check-fault: the changed netlist was found"

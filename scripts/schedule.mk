@@ -69,6 +69,7 @@ schedule_command = $(if $(filter final-compare final-recovered-%,$(1)),$(SCHEDUL
 
 # Release checks of the layouts built before this release
 SCHEDULE_RELEASED := released-check released-grade-check released-four-lane-check released-recovered-check \
+	released-revisions-check \
 	released-gds-check
 
 # Time a command into the schedule's log, and fail as it does
