@@ -777,8 +777,11 @@ from ``runs/024_released_layouts_measured.rst``,
        thread counts in their stamps. One sign-off run peaked at 31 GB and
        two side by side ran the machine out of memory, so the sign-off runs
        go in one lane on every core, with layouts and checks beside them.
-     - Run 026; the release run's schedule times and the released checks
-       of 1.1 to 1.4.
+     - Run 026; the release run of 1.5 (run 027): all seven
+       configurations in 209 minutes, the sign-off lane 201.7 minutes of
+       it, used memory at most 36.3 GiB of 47, no process killed, and the
+       released checks of 1.1 to 1.4 passing on the layouts rebuilt at
+       their stamped thread counts.
    * - BR-04
      - CI had grown from 926 to 1,349 s, untraced.
      - medium

@@ -409,3 +409,14 @@ blank cell was not recorded by that run.
      -
      -
      - ``026_ci_and_signoff_schedule.rst``
+   * - release 1.5 from a fresh clone, all seven configurations
+     - ``make signoff --release`` in 209 min, six PASS, recovered final OPEN on its power goal
+     - +29.2 (sign-off, recovered base)
+     - 0
+     - +5.4 (sign-off, recovered base)
+     - 0
+     - 0
+     - 64,633 (placed, recovered base)
+     - 11,544 (routed, recovered base)
+     - 32,610
+     - ``027_release_1_5.rst``
