@@ -190,9 +190,10 @@ Runs behind the release
      - ``6aeff79``
      - base SIGNOFF PASS, goals met; final SIGNOFF OPEN on its power goal
        alone; every own check and compare passed and their faults failed
-   * - ``make ci`` in a fresh clone (``runs/026_ci_and_signoff_schedule.rst``)
-     - ``492e2f2``
-     - every step passed in 474 s on an idle machine
+   * - ``make ci`` in a fresh clone (``runs/026_ci_and_signoff_schedule.rst``,
+       ``runs/027_release_1_5.rst``)
+     - ``492e2f2``, ``2bd71a3``
+     - every step passed in 474 s and 445 s on an idle machine
    * - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone, then the
        views, view faults and hand-offs of all seven configurations and the
        faults of the release compares (``runs/027_release_1_5.rst``)

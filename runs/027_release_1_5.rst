@@ -212,4 +212,6 @@ Not run
 - The fault targets of the own checks and of the measure and
   hold-difference reports ran in the working build (runs 024 and 025),
   not in this run.
-- ``make ci`` did not run beside this run; its last time is run 026's.
+- ``make ci`` did not run beside this run. After it, in a fresh clone of
+  ``2bd71a3`` (the release note and this record) on the otherwise idle
+  machine, every step passed in 445 s.
