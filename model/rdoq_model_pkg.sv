@@ -79,6 +79,33 @@ package rdoq_model_pkg;
     return 0;
   endfunction
 
+  // Map the zig-zag position of a CG in a TU to its raster number
+  // g = cg_row * w + cg_col, for w CGs a row
+  function automatic int group_raster(int w, int position);
+    int n;
+    n = 0;
+    for (int d = 0; d <= 2 * (w - 1); d++) begin
+      for (int j = 0; j <= d; j++) begin
+        int r;
+        int c;
+        r = (d % 2 == 1) ? j : d - j;
+        c = d - r;
+        if (r < w && c < w) begin
+          if (n == position) return r * w + c;
+          n++;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Map the raster number of a CG to its zig-zag position
+  function automatic int group_scan(int w, int raster);
+    for (int i = 0; i < w * w; i++)
+      if (group_raster(w, i) == raster) return i;
+    return 0;
+  endfunction
+
   function automatic int floor_log2(longint unsigned value);
     int result;
     result = 0;
@@ -561,7 +588,8 @@ package rdoq_model_pkg;
       group_last_pos[group] = 15 - start_k;
     endfunction
 
-    // Choose the last CG and the TU cost
+    // Choose the last CG and the TU cost, stepping through the CGs in the
+    // zig-zag CG order of AVS2; n is the zig-zag position, g the raster number
     function void decide_groups(int groups);
       longint flag_zero;
       longint flag_coded;
@@ -569,20 +597,28 @@ package rdoq_model_pkg;
       longint zero_sum;
       longint best;
       longint candidate;
+      int width;
+      int g;
+      int last_scan;
 
+      width = 1;
+      while (width * width < groups) width++;
       flag_zero = lambda_rate(tu_lambda, rate_flag0);
       flag_coded = lambda_rate(tu_lambda, rate_flag1);
       accumulated = 0;
       zero_sum = 0;
       best = 0;
       last_group = -1;
-      for (int g = 0; g < groups; g++) begin
+      last_scan = -1;
+      for (int n = 0; n < groups; n++) begin
+        g = group_raster(width, n);
         zero_sum = zero_sum + group_zero_cost[g];
         if (group_coded_valid[g]) begin
           candidate = longint'(group_coded_cost[g]) - group_zero_cost[g]
-                      + lambda_rate(tu_lambda, 8 * (2 * floor_log2(g + 1) + 1)) + accumulated;
+                      + lambda_rate(tu_lambda, 8 * (2 * floor_log2(n + 1) + 1)) + accumulated;
           if (candidate < best) begin
             last_group = g;
+            last_scan = n;
             best = candidate;
           end
         end
@@ -595,11 +631,12 @@ package rdoq_model_pkg;
       last_pos = (last_group < 0) ? 10'd0 : 10'(16 * last_group + group_last_pos[last_group]);
 
       // Zero the CGs that are not sent
-      for (int g = 0; g < groups; g++) begin
+      for (int n = 0; n < groups; n++) begin
+        g = group_raster(width, n);
         count_groups++;
         if (!group_coded_valid[g]) count_groups_uncoded++;
-        if (group_coded_valid[g] && (g > last_group || (g < last_group && !group_coded[g]))) count_groups_zeroed++;
-        if (g > last_group || (g < last_group && !group_coded[g]))
+        if (group_coded_valid[g] && (n > last_scan || (n < last_scan && !group_coded[g]))) count_groups_zeroed++;
+        if (n > last_scan || (n < last_scan && !group_coded[g]))
           for (int i = 0; i < 16; i++) tu_level[16 * g + i] = '0;
 
         // Count the levels sent where Lf - 1 wins

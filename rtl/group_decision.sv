@@ -40,6 +40,13 @@ module group_decision (
   logic               active_q;
   logic               half_q;
   logic [5:0]         rd_g_q;
+  logic [5:0]         rd_n_q;
+  logic [2:0]         rd_row_q;
+  logic [2:0]         rd_col_q;
+  logic [1:0]         rd_size_q;
+  logic [2:0]         rd_edge;
+  logic [2:0]         next_row;
+  logic [2:0]         next_col;
   logic               rd_done_q;
   logic [5:0]         max_g_q;
   logic [15:0]        lambda_q;
@@ -147,20 +154,58 @@ module group_decision (
       if (finish_q) begin
         active_q <= 1'b0;
       end
-      if (rd_issue && rd_g_q == max_g_q) begin
+      if (rd_issue && rd_n_q == max_g_q) begin
         rd_done_q <= 1'b1;
+      end
+    end
+  end
+
+  // The CGs are read in the zig-zag CG order of AVS2: rd_n_q is the position
+  // in that order, rd_row_q and rd_col_q the CG's place in the W/4 x W/4 grid,
+  // and rd_g_q its raster number, which addresses the records.
+  assign rd_edge = 3'((4'd1 << rd_size_q) - 4'd1);
+
+  always_comb begin
+    next_row = rd_row_q;
+    next_col = rd_col_q;
+    if (rd_row_q[0] == rd_col_q[0]) begin
+      // Even diagonal: up and to the right
+      if (rd_col_q == rd_edge) begin
+        next_row = rd_row_q + 3'd1;
+      end else if (rd_row_q == 3'd0) begin
+        next_col = rd_col_q + 3'd1;
+      end else begin
+        next_row = rd_row_q - 3'd1;
+        next_col = rd_col_q + 3'd1;
+      end
+    end else begin
+      // Odd diagonal: down and to the left
+      if (rd_row_q == rd_edge) begin
+        next_col = rd_col_q + 3'd1;
+      end else if (rd_col_q == 3'd0) begin
+        next_row = rd_row_q + 3'd1;
+      end else begin
+        next_row = rd_row_q + 3'd1;
+        next_col = rd_col_q - 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      half_q   <= ptr_q;
-      rd_g_q   <= 6'd0;
-      max_g_q  <= 6'((7'd1 << (2 * half_size[ptr_q])) - 7'd1);
-      lambda_q <= half_lambda[ptr_q];
+      half_q    <= ptr_q;
+      rd_g_q    <= 6'd0;
+      rd_n_q    <= 6'd0;
+      rd_row_q  <= 3'd0;
+      rd_col_q  <= 3'd0;
+      rd_size_q <= half_size[ptr_q];
+      max_g_q   <= 6'((7'd1 << (2 * half_size[ptr_q])) - 7'd1);
+      lambda_q  <= half_lambda[ptr_q];
     end else if (rd_issue) begin
-      rd_g_q <= rd_g_q + 6'd1;
+      rd_n_q   <= rd_n_q + 6'd1;
+      rd_row_q <= next_row;
+      rd_col_q <= next_col;
+      rd_g_q   <= 6'((7'(next_row) << rd_size_q) | 7'(next_col));
     end
   end
 
@@ -180,8 +225,8 @@ module group_decision (
   assign rec_req_addr  = rec_valid ? {rec_half, rec_index} : {half_q, rd_g_q};
   assign rec_req_wdata = rec_data;
 
-  // Find floor(log2(g + 1)) for the last-CG rate
-  assign g_plus_one = {1'b0, rd_g_q} + 7'd1;
+  // Find floor(log2(n + 1)) for the last-CG rate, n the zig-zag position
+  assign g_plus_one = {1'b0, rd_n_q} + 7'd1;
 
   always_comb begin
     g_log2 = 3'd0;
@@ -205,7 +250,7 @@ module group_decision (
 
   always_ff @(posedge clk) begin
     tag0_g_q    <= rd_g_q;
-    tag0_last_q <= rd_g_q == max_g_q;
+    tag0_last_q <= rd_n_q == max_g_q;
     tag0_odd_q  <= {g_log2, 1'b1};
     tag1_g_q    <= tag0_g_q;
     tag1_last_q <= tag0_last_q;

@@ -62,6 +62,22 @@ module lane_buffer_ctrl (
   localparam logic [2:0] DECIDED = 3'd4;
   localparam logic [2:0] OUTPUT  = 3'd5;
 
+  // Key of a CG in the zig-zag CG order, from its raster number in a grid of
+  // 2^size CGs a side: {diagonal, step inside the diagonal}
+  function automatic logic [6:0] group_scan_key(input logic [1:0] size, input logic [5:0] g);
+    logic [2:0] row;
+    logic [2:0] col;
+    logic [3:0] diag;
+    case (size)
+      2'd3:    begin row = g[5:3];         col = g[2:0];         end
+      2'd2:    begin row = {1'b0, g[3:2]}; col = {1'b0, g[1:0]}; end
+      2'd1:    begin row = {2'b0, g[1]};   col = {2'b0, g[0]};   end
+      default: begin row = 3'd0;           col = 3'd0;           end
+    endcase
+    diag = {1'b0, row} + {1'b0, col};
+    return {diag, diag[0] ? row : col};
+  endfunction
+
   // Half descriptors
   logic [1:0][2:0]    state_q;
   logic [1:0][2:0]    state_next;
@@ -119,6 +135,12 @@ module lane_buffer_ctrl (
   logic               out_half_q;
   logic [5:0]         out_g_q;
   logic [5:0]         out_max_g_q;
+  logic [1:0]         out_size_q;
+  logic [3:0]         out_diag;
+  logic [2:0]         out_step;
+  logic [3:0]         last_diag;
+  logic [2:0]         last_step;
+  logic               out_after_last;
   logic               out_w_q;
   logic               out_start;
   logic               out_zero;
@@ -441,9 +463,19 @@ module lane_buffer_ctrl (
     end
   end
 
-  // Read a decided half in arrival order
+  // Read a decided half in arrival order. A CG is sent as zeros when it comes
+  // after the last CG in the zig-zag CG order, or before it with coded = 0.
+  // In that order CGs go by diagonal (row + column), and inside an odd
+  // diagonal by row, inside an even one by column.
+  always_comb begin
+    {out_diag, out_step} = group_scan_key(out_size_q, out_g_q);
+    {last_diag, last_step} = group_scan_key(out_size_q, last_cg[out_half_q]);
+  end
+
+  assign out_after_last = out_diag > last_diag || (out_diag == last_diag && out_step > last_step);
+
   assign out_zero = !last_cg_valid[out_half_q]
-                 || out_g_q > last_cg[out_half_q]
+                 || out_after_last
                  || (out_g_q != last_cg[out_half_q] && !coded[out_half_q][out_g_q]);
 
   always_ff @(posedge clk) begin
@@ -466,6 +498,7 @@ module lane_buffer_ctrl (
   always_ff @(posedge clk) begin
     if (out_start) begin
       out_g_q     <= 6'd0;
+      out_size_q  <= size_q[out_half_q];
       out_max_g_q <= 6'((7'd1 << (2 * size_q[out_half_q])) - 7'd1);
     end else if (grant_out && out_w_q) begin
       out_g_q <= out_g_q + 6'd1;

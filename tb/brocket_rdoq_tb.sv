@@ -266,6 +266,8 @@ module brocket_rdoq_tb;
     int beats;
     int raster;
     int position;
+    int width;
+    int last_position;
     logic signed [12:0] level;
     logic signed [12:0] expected_level;
 
@@ -286,13 +288,16 @@ module brocket_rdoq_tb;
         fail($sformatf("lvl_tu_size or lvl_last_pos changed on beat %0d of a TU", stream_beat));
     end
     beats = 4 << (2 * stream_size);
+    // Positions count in the scan order: CGs in zig-zag order, then the 4x4 scan
+    width = 1 << stream_size;
+    last_position = 16 * group_scan(width, int'(stream_last_pos) / 16) + int'(stream_last_pos) % 16;
     for (int p = 0; p < 4; p++) begin
       raster = 4 * (stream_beat % 4) + p;
-      position = 16 * (stream_beat / 4) + raster_scan(raster);
+      position = 16 * group_scan(width, stream_beat / 4) + raster_scan(raster);
       level = lvl_data[13 * p +: 13];
-      if (level !== 13'sd0 && position > stream_last_pos)
-        fail($sformatf("nonzero level %0d at position %0d after lvl_last_pos %0d", level, position,
-                       stream_last_pos));
+      if (level !== 13'sd0 && position > last_position)
+        fail($sformatf("nonzero level %0d in CG %0d at scan position %0d, after lvl_last_pos %0d (scan position %0d)",
+                       level, stream_beat / 4, position, stream_last_pos, last_position));
     end
     if (lvl_last !== (stream_beat == beats - 1))
       fail($sformatf("lvl_last is %b on beat %0d of a TU of %0d beats", lvl_last, stream_beat, beats));
@@ -1145,6 +1150,27 @@ module brocket_rdoq_tb;
       stimulus.single_coefficient_tu(1 + position % 2, stimulus.below(STIMULUS, 4), position,
                                      16 + stimulus.below(STIMULUS, 60), 8);
     wait_sent();
+
+    // Two strong DC levels in CGs whose raster and zig-zag orders disagree:
+    // the last CG is the later one in the zig-zag CG order
+    $display("[%0d] levels: last CG in the zig-zag CG order", cycle);
+    for (int t = 0; t < 3; t++) begin
+      int size;
+      int zigzag_early;
+      int zigzag_late;
+      size = (t == 0) ? 2 : 3;
+      zigzag_early = (t == 0) ? 4 : (t == 1) ? 8 : 16;
+      zigzag_late = (t == 0) ? 2 : (t == 1) ? 7 : 9;
+      foreach (stimulus.coef_buffer[i]) stimulus.coef_buffer[i] = '0;
+      stimulus.coef_buffer[16 * zigzag_early] = stimulus.coef_for_level(640, stimulus.scale_values[30], 1'b0);
+      stimulus.coef_buffer[16 * zigzag_late] = stimulus.coef_for_level(640, stimulus.scale_values[30], 1'b1);
+      stimulus.tu(size, 30, 3);
+      wait_sent();
+      @(posedge clk);
+      if (model.summaries[model.summaries.size() - 1].last_group != zigzag_late)
+        fail($sformatf("model chose CG %0d as the last CG, not CG %0d",
+                       model.summaries[model.summaries.size() - 1].last_group, zigzag_late));
+    end
 
     // An isolated small level in the last CG of a 16x16 TU
     $display("[%0d] levels: isolated level in a late group", cycle);
