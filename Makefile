@@ -26,22 +26,22 @@ SDC_FLOW_SOURCE ?= constraints/$(TOP).sdc
 
 include tools/tools.mk
 
-# RTL of release 1.0
-# rtl/ carries the fix of the level-bus pause. The 1.0 layouts, which the
-# spare cells and the ECO start from, are synthesized from a copy of rtl/
-# with that fix taken out again.
-LEVEL_FIX_PATCH := eco/level_pause_fix.patch
-RTL_1_0_BASE := build/release_1_0
-RTL_1_0_DIR := $(RTL_1_0_BASE)/rtl
-RTL_1_0_STAMP := $(RTL_1_0_DIR)/.patched
-RTL_1_0_FILES = $(patsubst rtl/%,$(RTL_1_0_DIR)/%,$(DESIGN_RTL_FILES))
+# Frame of release 1.1, in which the base and final revisions and the 1 GHz
+# grade are laid out (recovered/revisions.mk writes it)
+FRAME_1_1_DIR := flow/frame
+FRAME_1_1 := $(FRAME_1_1_DIR)/release_1_1.tcl
+FRAME_1_1_LISTING := $(FRAME_1_1_DIR)/release_1_1_listing.txt.gz
+FRAME_1_1_DEF := $(FRAME_1_1_DIR)/release_1_1.def
 
-# Synthesis reads the 1.0 RTL for the layouts unless told otherwise
-SYNTH_RTL_FILES ?= $(RTL_1_0_FILES)
-SYNTH_RTL_DEPS ?= $(RTL_1_0_STAMP)
+# Synthesis reads rtl/ unless told otherwise
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+SYNTH_RTL_DEPS ?=
 
 # Handoff between synthesis and the flow
-SYNTH_DIR ?= build/synth
+# The base revision's netlist is in build/synth_fixed, the name that it has
+# had since its RTL carried the level-bus fix alone
+SYNTH_FIXED_DIR := build/synth_fixed
+SYNTH_DIR ?= $(SYNTH_FIXED_DIR)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
 FLOW_NETLIST := $(SYNTH_NETLIST)
@@ -74,23 +74,11 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Copy of rtl/ as released in 1.0
-$(RTL_1_0_BASE)/rtl.sha: FORCE
-	$(call stamp_inputs,$(LEVEL_FIX_PATCH),$(LEVEL_FIX_PATCH) $(sort $(shell find rtl -type f)))
-
-$(RTL_1_0_STAMP): $(RTL_1_0_BASE)/rtl.sha
-	@echo "== taking $(LEVEL_FIX_PATCH) out of a copy of rtl/"
-	rm -rf $(RTL_1_0_DIR)
-	cp -r rtl $(RTL_1_0_DIR)
-	patch -p1 -R -d $(RTL_1_0_BASE) --batch --no-backup-if-mismatch < $(LEVEL_FIX_PATCH)
-	touch $@
-
 # Synthesis
 .PHONY: synth synth-fixed
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-# Netlist of the fixed RTL, against which the ECO'd layout is proved
-SYNTH_FIXED_DIR := build/synth_fixed
+# Netlist of the base revision
 synth-fixed:
 	$(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_FIXED_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_RTL_DEPS= synth
 
@@ -188,7 +176,7 @@ $(BENCH_BIN): $(BENCH_DIR)/inputs.sha
 		> $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # Sign-off
-.PHONY: early signoff signoff-design ci ci-place ci-final ci-grade
+.PHONY: early signoff signoff-design ci ci-final ci-grade
 
 early: $(PLACED_DEF)
 	@echo "== early sign-off on $(PLACED_DEF)"
@@ -198,11 +186,8 @@ signoff-design:
 	@echo "== sign-off of the design and the bench"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# The project's own checks run after the command, and every one runs even
-# when an earlier one fails. Both revisions are built to GDS first, and
-# each is judged by its own configuration and checked on its own layout.
-OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report layout-compare \
-	equiv-routed equiv-routed-rtl equiv-routed-unfixed
+# Each configuration is built to GDS, judged by its own configuration and
+# checked by the project's own checks on its own layout.
 SIGNOFF_FINAL_CONFIG := signoff/$(TOP)_final.toml
 SIGNOFF_FLAGS ?=
 
@@ -211,11 +196,7 @@ GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The four-lane derivative is judged by its own configuration, with flags of its own.
 FOUR_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-
-BASE_RECOVERED_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-# The recovered final misses its power goal (signoff/pending), so it runs
-# without the release bars.
-FINAL_RECOVERED_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+FINAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # The schedule in scripts/schedule.mk runs the units; this target then
 # lists every unit that failed or did not run.
@@ -223,7 +204,7 @@ signoff:
 	@mkdir -p $(SCHEDULE_DIR)
 	rm -f $(SCHEDULE_DIR)/times.txt $(SCHEDULE_DIR)/*.failed $(SCHEDULE_DIR)/*.done
 	$(MAKE) --no-print-directory signoff-sources
-	@echo "== sign-off of all seven configurations, $(SIGNOFF_UNITS) units at a time"
+	@echo "== sign-off of all five configurations, $(SIGNOFF_UNITS) units at a time"
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_UNITS) signoff-units || true
 	@python3 scripts/schedule_times.py $(SCHEDULE_DIR)/times.txt
 	@failed=""; \
@@ -232,62 +213,26 @@ signoff:
 	    if [ -f $(SCHEDULE_DIR)/$$unit.failed ]; then failed="$$failed $$(tr '\n' ' ' < $(SCHEDULE_DIR)/$$unit.failed)"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command passed or stayed open on its pending rows on all seven configurations, and every own check and release check ran without a failure"
-
-# Released layouts
-# The 1.1 netlists and DEFs must rebuild byte for byte from a fresh clone.
-# Their hashes were written by make released-record from the build of the
-# 1.1 release run; the GDS files carry dates and are left out.
-RELEASED_HASHES := runs/release_1_1.sha256
-RELEASED_FILES := $(SYNTH_NETLIST) $(SYNTH_FIXED_DIR)/$(TOP).v $(FLOW_RESULTS)/8_eco.v $(FLOW_RESULTS)/8_eco.def \
-	build/final/synth/$(TOP).v build/final/synth_fixed/$(TOP).v build/final/flow/8_eco.v build/final/flow/8_eco.def
-.PHONY: released-record released-check released-check-fault
-
-released-record:
-	{ echo "# sha256 of the release 1.1 netlists and DEFs, written by make released-record"; \
-	  sha256sum $(RELEASED_FILES); } > $(RELEASED_HASHES)
-
-released-check:
-	@echo "== rebuilt 1.1 netlists and DEFs against $(RELEASED_HASHES)"
-	[ "$$(grep -vc '^#' $(RELEASED_HASHES))" -eq 8 ]
-	grep -v '^#' $(RELEASED_HASHES) | sha256sum --strict -c -
-
-# Change one line of a copy of the base DEF and expect the check to fail
-released-check-fault:
-	@echo "== rebuilt 1.1 check with one DEF line changed"
-	mkdir -p build/released_fault
-	sed '0,/^ *- /s/^ *- /- changed_/' $(FLOW_RESULTS)/8_eco.def > build/released_fault/8_eco.def
-	grep -v '^#' $(RELEASED_HASHES) | sed 's|$(FLOW_RESULTS)/8_eco.def|build/released_fault/8_eco.def|' \
-		> build/released_fault/hashes.txt
-	! sha256sum --strict -c build/released_fault/hashes.txt
-	@echo "released-check-fault: the changed DEF was found"
-
-# Released GDS digests and the grade's hashes
-include scripts/released.mk
+	echo "signoff: the command passed or stayed open on its pending rows on all five configurations, and every own check ran without a failure"
 
 # Continuous integration
-ci-place: $(PLACED_DEF) $(PLACED_NETLIST)
-
 # The final revision's design and bench run on the patched copy of the RTL.
 ci-final: final-rtl
 	@echo "== sign-off of the final revision's design and bench"
 	$(SIGNOFF) run $(SIGNOFF_FINAL_CONFIG) --only lock,design,bench --out build/signoff/ci_final
 
 # The grade's design and bench run on its copy of the RTL, and it is
-# synthesized. Its placement needs the routed base's frame, so the grade's
-# layout, report and own checks run in make signoff only.
+# synthesized. The grade's layout, report and own checks run in make signoff
+# only.
 ci-grade: grade-rtl
 	@echo "== sign-off of the 1 GHz grade's design and bench"
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade
 	$(MAKE) grade-synth
 	$(MAKE) spare-clocks-selftest
 
-# The recovered revisions' locks and the faults that need no layout
+# Faults that need no layout
 .PHONY: ci-revisions
 ci-revisions:
-	@echo "== lock of the recovered base and final revisions"
-	$(SIGNOFF) run $(call revision_config,base) --only lock --out build/signoff/ci_base_recovered
-	$(SIGNOFF) run $(call revision_config,final) --only lock --out build/signoff/ci_final_recovered
 	$(MAKE) --no-print-directory schedule-times-fault
 
 # CI steps in groups that share no file, side by side
@@ -308,10 +253,8 @@ ci-rtl:
 	$(MAKE) CI_SERIAL=1 ci-revisions
 
 ci-base:
-	$(MAKE) CI_SERIAL=1 ci-place
-	$(MAKE) CI_SERIAL=1 equiv
-	$(MAKE) CI_SERIAL=1 early
-	$(MAKE) CI_SERIAL=1 flow-check
+	$(MAKE) CI_SERIAL=1 base-recovered-place
+	$(MAKE) CI_SERIAL=1 base-recovered-early
 
 ci-four-lane-placed:
 	$(MAKE) CI_SERIAL=1 four-lane-place
@@ -363,4 +306,3 @@ include four_lane/hold_buffers.mk
 include recovered/recovered.mk
 include recovered/revisions.mk
 include scripts/schedule.mk
-include recovered/measure.mk

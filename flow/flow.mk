@@ -64,9 +64,9 @@ export SETUP_MARGIN ?= 0
 # Routing
 export ROUTE_ADJUSTMENT ?= 0.25
 
-# Spare cells, placed on the routed layout in groups on a grid
-# The names stay outside the stage settings above, so that adding the stage
-# left the stamps of the earlier stages as they were.
+# Spare cells, placed in groups on a grid ahead of the clock tree
+# The names stay outside the stage settings above, so that they enter only
+# the stamps of the configurations that give them in STAGE_EXTRA.
 SPARE_MIX ?= NAND2x1 3 NOR2x1 3 INVx1 3 AND2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 BUFx2 2 SDFHx1 2
 SPARE_PITCH_Y ?= 30
 SPARE_MAX_DISTANCE ?= 15
@@ -75,15 +75,9 @@ export SPARE_MIX SPARE_PITCH_Y SPARE_MAX_DISTANCE SPARE_MAX_DISTANCE_CELL
 SPARE_SETTINGS = SPARE_MIX=$(SPARE_MIX) SPARE_PITCH_Y=$(SPARE_PITCH_Y) \
 	SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SPARE_MAX_DISTANCE_CELL=$(SPARE_MAX_DISTANCE_CELL)
 
-# Metal-only ECO on the spare-cell layout
-# The finder writes the edits from the spare-cell layout's netlist and DEF;
-# the recipe makes the change of spare cells; the stage applies both.
-ECO_FINDER ?= scripts/eco_level_pause.py
-ECO_RECIPE ?= eco/level_pause_eco.tcl
-
 # Last stage of the layout, which the GDS, the picture, the views, the own
 # checks and sign-off read
-export LAYOUT_STAGE ?= 8_eco
+export LAYOUT_STAGE ?= 6_final
 
 # Floorplan script, and what it reads beyond the netlist
 # A later revision in a frozen frame gives its own script and the frame.
@@ -118,7 +112,7 @@ FLOW_STAGE = mkdir -p $(FLOW_LOGS) && FLOW_FROM=$(1) $(PNR) $(PNR_FLAGS) \
 
 FLOW_SETUP = $(FLOW_DIR)/flow.mk $(FLOW_DIR)/setup.tcl $(FLOW_SDC)
 
-.PHONY: floorplan pdn place cts route final spares metal-eco gds layout layout-image flow flow-check eco
+.PHONY: floorplan pdn place cts route final gds layout layout-image flow flow-check eco
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 pdn: $(FLOW_RESULTS)/2_pdn.odb
@@ -126,8 +120,6 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-spares: $(FLOW_RESULTS)/7_spares.odb
-metal-eco: $(FLOW_RESULTS)/8_eco.odb
 layout: $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds
 layout-image: $(FLOW_RESULTS)/images/layout.png
@@ -177,12 +169,6 @@ $(FLOW_RESULTS)/5_route.sha: $(FLOW_RESULTS)/4_cts.sha FORCE
 $(FLOW_RESULTS)/6_final.sha: $(FLOW_RESULTS)/5_route.sha FORCE
 	$(call stage_stamp,$< $(SCRIPT_FINAL) $(SCRIPT_FINAL_INPUTS))
 
-$(FLOW_RESULTS)/7_spares.sha: $(FLOW_RESULTS)/6_final.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS))
-
-$(FLOW_RESULTS)/8_eco.sha: $(FLOW_RESULTS)/7_spares.sha FORCE
-	$(call stage_stamp,$< $(FLOW_DIR)/metal_eco.tcl $(ECO_RECIPE) $(ECO_FINDER),$(SPARE_SETTINGS))
-
 $(FLOW_RESULTS)/$(LAYOUT_STAGE)_gds.sha: $(FLOW_RESULTS)/$(LAYOUT_STAGE).sha FORCE
 	$(call stage_stamp,$< $(FLOW_DIR)/gds_merge.py)
 
@@ -220,19 +206,6 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.sha $(FLOW_RESULTS)/4_cts.o
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.sha $(FLOW_RESULTS)/5_route.odb
 	@echo "== fill and final views"
 	$(call FLOW_STAGE,5_route,6_final,$(SCRIPT_FINAL))
-
-$(FLOW_RESULTS)/7_spares.odb: $(FLOW_RESULTS)/7_spares.sha $(FLOW_RESULTS)/6_final.odb
-	@echo "== spare cells"
-	$(call FLOW_STAGE,6_final,7_spares,$(FLOW_DIR)/spares.tcl)
-
-$(FLOW_RESULTS)/8_eco.odb: $(FLOW_RESULTS)/8_eco.sha $(FLOW_RESULTS)/7_spares.odb
-	@echo "== metal-only ECO"
-	mkdir -p $(FLOW_LOGS)
-	python3 $(ECO_FINDER) --netlist $(FLOW_RESULTS)/7_spares.v --def $(FLOW_RESULTS)/7_spares.def \
-		--lib-dir $(FLOW_PLATFORM)/lib/NLDM --out $(FLOW_RESULTS)/8_eco_edits.tcl > $(FLOW_LOGS)/8_eco_edits.log \
-		|| { cat $(FLOW_LOGS)/8_eco_edits.log; exit 1; }
-	export ECO_STAGE=8_eco ECO_RECIPE=$(ECO_RECIPE) ECO_EDITS=$(FLOW_RESULTS)/8_eco_edits.tcl; \
-		$(call FLOW_STAGE,7_spares,8_eco,$(FLOW_DIR)/metal_eco.tcl)
 
 $(FLOW_RESULTS)/$(LAYOUT_STAGE).gds: $(FLOW_RESULTS)/$(LAYOUT_STAGE)_gds.sha $(FLOW_RESULTS)/$(LAYOUT_STAGE).odb
 	@echo "== GDS merge"

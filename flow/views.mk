@@ -2,7 +2,8 @@
 
 VIEWS_DIR ?= build/views
 HANDOFF_DIR ?= build/handoff
-VIEWS_REVISIONS ?= base final
+# Each configuration's make include names its own revision
+VIEWS_REVISIONS ?=
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
@@ -36,12 +37,6 @@ VIEWS_MODE_SDC_DIR ?= constraints
 # Routed layout, sign-off configuration and last whole sign-off run of each revision
 # Every view is written from the stage VIEWS_STAGE of the layout.
 VIEWS_STAGE ?= $(LAYOUT_STAGE)
-VIEWS_FLOW_base ?= build/flow
-VIEWS_FLOW_final ?= build/final/flow
-VIEWS_SIGNOFF_base ?= signoff/$(TOP).toml
-VIEWS_SIGNOFF_final ?= signoff/$(TOP)_final.toml
-VIEWS_REPORT_base ?= build/signoff/$(TOP)/report.json
-VIEWS_REPORT_final ?= build/signoff/$(TOP)-final/report.json
 VIEWS_FLOW_grade ?= build/grade/flow
 VIEWS_SIGNOFF_grade ?= signoff/$(TOP)_1ghz.toml
 VIEWS_REPORT_grade ?= build/signoff/$(TOP)_1ghz/report.json
@@ -52,7 +47,7 @@ VIEWS_REPORT_four ?= build/signoff/$(TOP)_4lane/report.json
 # Revision on whose views the fault targets run, and the constraint files
 # that the budget fault copies, of which it raises the cost bus budget in
 # VIEWS_FAULT_BUDGET_SOURCE
-VIEWS_FAULT_REVISION ?= base
+VIEWS_FAULT_REVISION ?= $(firstword $(VIEWS_REVISIONS))
 VIEWS_FAULT_SDC_FILES ?= $(SDC_FILES)
 VIEWS_FAULT_BUDGET_SOURCE ?= constraints/$(TOP).sdc
 
@@ -97,9 +92,15 @@ range_session = $(call views_session,$(1),scripts/wrapper_timing.tcl,range_$(3)_
 .PHONY: views check-views check-views-fault check-views-fault-pin check-views-fault-corners wrapper-timing wrapper-timing-fault handoff
 .PHONY: wrapper-timing-fault-margin wrapper-timing-fault-budget wrapper-range wrapper-range-fault
 
-views: $(addprefix views-,$(VIEWS_REVISIONS))
-wrapper-timing: $(addprefix wrapper-timing-,$(VIEWS_REVISIONS))
-wrapper-range: $(addprefix wrapper-range-,$(VIEWS_REVISIONS))
+# A target of several revisions fails when none is named
+.PHONY: views-revisions-named
+views-revisions-named:
+	@test -n "$(VIEWS_REVISIONS)" || { echo "views: no revision named; use a configuration's view target" \
+	    "(base-recovered-views, final-recovered-views, grade-views, four-lane-views, recovered-views)"; exit 1; }
+
+views: views-revisions-named $(addprefix views-,$(VIEWS_REVISIONS))
+wrapper-timing: views-revisions-named $(addprefix wrapper-timing-,$(VIEWS_REVISIONS))
+wrapper-range: views-revisions-named $(addprefix wrapper-range-,$(VIEWS_REVISIONS))
 
 # Constraints of the timing models
 # The models are written with scan_en free and without set_driving_cell,
@@ -300,7 +301,7 @@ toml_includes = import sys, tomllib; \
 	print(" ".join([names] if isinstance(names, str) else names))
 
 # Check the pins of every view
-check-views: $(addprefix views-,$(VIEWS_REVISIONS))
+check-views: views-revisions-named $(addprefix views-,$(VIEWS_REVISIONS))
 	@echo "== pins of the views of $(VIEWS_REVISIONS)"
 	python3 scripts/check_views.py --design $(TOP) \
 		$(foreach revision,$(VIEWS_REVISIONS),--revision $(revision) $(VIEWS_DIR)/$(revision) $(VIEWS_FLOW_$(revision))/$(VIEWS_STAGE).def)
@@ -400,7 +401,7 @@ wrapper-range-fault: $(foreach view,flat block,$(foreach case,$(WRAPPER_CASES), 
 	@echo "wrapper-range-fault: the optimism at $(WRAPPER_RANGE_FAULT) was found"
 
 # Gather the hand-off
-handoff: $(addprefix handoff-,$(VIEWS_REVISIONS))
+handoff: views-revisions-named $(addprefix handoff-,$(VIEWS_REVISIONS))
 	@echo "== handoff manifest"
 	$(call copy_changed,$(FLOOR_PIN_ORDER),$(HANDOFF_DIR))
 	@outline=$$(for revision in $(VIEWS_REVISIONS); do awk '$(die_outline)' $(HANDOFF_DIR)/$$revision/$(VIEWS_STAGE).def; done | sort -u); \

@@ -19,6 +19,9 @@ FOUR_SDC_FILES := constraints/$(TOP)_4lane.sdc constraints/func_4lane.sdc constr
 FOUR_SYNTH_DIR := $(FOUR_DIR)/synth
 FOUR_FLOW_DIR := $(FOUR_DIR)/flow
 FOUR_CONFIG := signoff/$(TOP)_4lane.toml
+# Outline, rows, macros, taps and pins of release 1.3's placement, which
+# sign-off's frozen check holds the derivative's layouts to
+FRAME_1_3_DEF := $(FRAME_1_1_DIR)/release_1_3_four_lane.def
 # Threads of the flow, fixed so that runs repeat exactly
 FOUR_THREADS ?= 8
 
@@ -168,3 +171,16 @@ four-lane-drop-map:
 # Bench at four lanes
 include four_lane/bench.mk
 include four_lane/hold_difference.mk
+
+# Frame of release 1.3
+# Release 1.3's netlist is no longer the RTL's. Run this target at commit
+# 2efe8b1 after make four-lane-place, or give it RELEASE_1_3_LAYOUT, the flow
+# folder of that placement, to write the committed frame again.
+RELEASE_1_3_LAYOUT ?= $(FOUR_FLOW_DIR)
+.PHONY: frame-1-3-record
+frame-1-3-record:
+	@echo "== frame of release 1.3 from $(RELEASE_1_3_LAYOUT)/3_place.def"
+	test -s $(RELEASE_1_3_LAYOUT)/3_place.def
+	python3 recovered/frame_reference.py --target frame-1-3-record \
+		--source "release 1.3's four-lane placement (stage 3_place, commit 2efe8b1)" \
+		--def $(RELEASE_1_3_LAYOUT)/3_place.def $(FRAME_1_3_DEF)

@@ -2,8 +2,8 @@
 
 # The grade is built from rtl/ (the base revision with the level-bus pause
 # fixed) and its own patch, on a copy, with its own constraints at 1,000 ps,
-# in the base's frame: outline, rows, macros, taps and pins are read from
-# the released base layout. The released revisions' inputs stay as they are.
+# in release 1.1's frame: outline, rows, macros, taps and pins are read from
+# the committed frame (flow/frame/).
 ifndef BENCH_TOP
 $(error grade/grade.mk must be included after the bench settings of the Makefile)
 endif
@@ -16,9 +16,10 @@ GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(DESIGN_RTL_FILES))
 GRADE_SDC_FILES := constraints/$(TOP)_1ghz.sdc constraints/func_1ghz.sdc constraints/shift_1ghz.sdc
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
-GRADE_FRAME := $(GRADE_FLOW_DIR)/base_frame.tcl
-GRADE_BASE_LAYOUT := $(FLOW_RESULTS)
-GRADE_BASE_STAGE ?= 8_eco
+GRADE_FRAME := $(FRAME_1_1)
+# The base revision's layout, whose grid on M8 and M9 the grade keeps
+GRADE_BASE_LAYOUT := build/base_recovered/flow
+GRADE_BASE_STAGE ?= 6_final
 GRADE_CONFIG := signoff/$(TOP)_1ghz.toml
 
 .PHONY: grade-rtl grade-synth grade-frame grade-place grade-cts grade-route grade-report grade-layout
@@ -62,17 +63,9 @@ endif
 grade-synth: $(GRADE_RTL_STAMP)
 	$(GRADE_MAKE) synth
 
-# Frame of the released base layout
-# The frame file is replaced only when its content changes.
-grade-frame: $(GRADE_FRAME)
-
-$(GRADE_FLOW_DIR)/frame.sha: FORCE
-	$(call stamp_inputs,,$(GRADE_BASE_LAYOUT)/$(GRADE_BASE_STAGE).def eco/layout_frame.tcl)
-
-$(GRADE_FRAME): $(GRADE_FLOW_DIR)/frame.sha $(GRADE_BASE_LAYOUT)/$(GRADE_BASE_STAGE).odb
-	@echo "== frame of the released base layout"
-	FRAME_DB=$(GRADE_BASE_LAYOUT)/$(GRADE_BASE_STAGE).odb FRAME_FILE=$@.query $(PNR) $(PNR_FLAGS) eco/layout_frame.tcl
-	if cmp -s <(tail -n +2 $@.query) <(tail -n +2 $@ 2> /dev/null); then rm $@.query; touch $@; else mv $@.query $@; fi
+# Frame of release 1.1, committed
+grade-frame:
+	test -s $(GRADE_FRAME)
 
 grade-place: grade-synth $(GRADE_FRAME)
 	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/3_place.odb
@@ -126,7 +119,7 @@ grade-checks:
 	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
 	echo "grade-checks: every own check passed on the grade's layout"
 
-# Compare the grade's frame with the released base
+# Compare the grade's frame with release 1.1's and its grid with the base's
 # Die, core, rows, macros, taps, pins and pin order must be the base's, and
 # so must the grid lines on M8 and M9 with the cuts between them, where the
 # bump pads land. M1 to M7 and the cuts from M7 to M8 may differ.
@@ -138,7 +131,7 @@ $(GRADE_LAYOUT_FRAME): $(GRADE_FLOW_DIR)/6_final.odb eco/layout_frame.tcl
 	FRAME_DB=$< FRAME_FILE=$@ $(PNR) $(PNR_FLAGS) eco/layout_frame.tcl
 
 grade-compare: $(GRADE_FRAME) $(GRADE_LAYOUT_FRAME)
-	@echo "== compare of the released base and the grade's layout"
+	@echo "== compare of the grade's layout with release 1.1's frame and the base's grid"
 	tclsh scripts/compare_frames.tcl -grid_layers "$(GRADE_KEPT_GRID)" -name grade $(GRADE_FRAME) $(GRADE_LAYOUT_FRAME) \
 		$(FLOOR_PIN_ORDER) $(GRADE_BASE_LAYOUT)/$(GRADE_BASE_STAGE).def $(GRADE_FLOW_DIR)/6_final.def \
 		| tee $(GRADE_DIR)/compare.log

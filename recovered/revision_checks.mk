@@ -62,7 +62,11 @@ FINAL_RECOVERED_SPARES ?= 833
 FINAL_RECOVERED_TIES ?= 49
 
 revision_compare_dir = $(call revision_dir,$(1))/compare
-revision_compare_a = $(call revision_released,$(1))/8_eco.odb
+# Hashes of release 1.1's netlists and DEFs, and the path under which they
+# name each revision's released DEF
+REVISION_RELEASED_HASHES := runs/release_1_1.sha256
+revision_released_def = $(if $(filter base,$(1)),build/flow/8_eco.def,build/final/flow/8_eco.def)
+revision_compare_a = $(FRAME_1_1_LISTING)
 revision_compare_b = $(call revision_layout,$(1)).odb
 revision_spares = $(if $(filter base,$(1)),$(BASE_RECOVERED_SPARES),$(FINAL_RECOVERED_SPARES))
 revision_ties = $(if $(filter base,$(1)),$(BASE_RECOVERED_TIES),$(FINAL_RECOVERED_TIES))
@@ -110,7 +114,7 @@ $(1)-recovered-compare $(1)-recovered-compare-fault: PNR_THREADS = $(REVISION_CO
 $(1)-recovered-compare: $(RECOVERED_COMPARE_SCRIPTS)
 	@echo "== compare of $(call revision_compare_a,$(1)) and $(call revision_compare_b,$(1))"
 	mkdir -p $(call revision_compare_dir,$(1))
-	@$$(call revision_listing,$(call revision_compare_a,$(1)),$(call revision_compare_dir,$(1))/listing_a.txt)
+	zcat $(call revision_compare_a,$(1)) > $(call revision_compare_dir,$(1))/listing_a.txt
 	@$$(call revision_listing,$(call revision_compare_b,$(1)),$(call revision_compare_dir,$(1))/listing_b.txt)
 	$$(call revision_compare,$(1),$(call revision_compare_dir,$(1))/listing_a.txt,$(call revision_compare_dir,$(1))/listing_b.txt) \
 		| tee $(call revision_compare_dir,$(1))/compare.log
@@ -125,7 +129,7 @@ $(1)-recovered-compare-fault: $(RECOVERED_COMPARE_SCRIPTS)
 	test -s $(call revision_compare_b,$(1))
 	rm -rf $(call revision_compare_dir,$(1))/fault
 	mkdir -p $(call revision_compare_dir,$(1))/fault
-	@$$(call revision_listing,$(call revision_compare_a,$(1)),$(call revision_compare_dir,$(1))/fault/listing_a.txt)
+	zcat $(call revision_compare_a,$(1)) > $(call revision_compare_dir,$(1))/fault/listing_a.txt
 	@$$(call revision_listing,$(call revision_compare_b,$(1)),$(call revision_compare_dir,$(1))/fault/listing_base.txt)
 	$$(call revision_compare,$(1),$(call revision_compare_dir,$(1))/fault/listing_a.txt,$(call revision_compare_dir,$(1))/fault/listing_base.txt) \
 		> $(call revision_compare_dir,$(1))/fault/base.log || true
@@ -226,9 +230,9 @@ $(1)-recovered-handoff: $(1)-recovered-views
 # Compare the DEF with release 1.1's, which the package must not hold
 	@handed=$$$$(awk '$$$$2 == "./$(call revision_name,$(1))/$(REVISION_LAYOUT_STAGE).def" { print $$$$1 }' \
 	    $(call revision_handoff_dir,$(1))/SHA256SUMS); \
-	released=$$$$(awk '$$$$2 == "$(call revision_released,$(1))/8_eco.def" { print $$$$1 }' $(RELEASED_HASHES)); \
+	released=$$$$(awk '$$$$2 == "$(call revision_released_def,$(1))" { print $$$$1 }' $(REVISION_RELEASED_HASHES)); \
 	[ -n "$$$$handed" ] && [ -n "$$$$released" ] \
-	    || { echo "$(1)-recovered-handoff: no DEF digest in SHA256SUMS or $(RELEASED_HASHES)"; exit 1; }; \
+	    || { echo "$(1)-recovered-handoff: no DEF digest in SHA256SUMS or $(REVISION_RELEASED_HASHES)"; exit 1; }; \
 	[ "$$$$handed" != "$$$$released" ] || { echo "$(1)-recovered-handoff: the DEF handed off is release 1.1's"; exit 1; }; \
 	echo "$(1)-recovered-handoff: DEF $$$${handed:0:16}, release 1.1's $$$${released:0:16}"
 	@echo "$(1)-recovered-handoff: $$$$(wc -l < $(call revision_handoff_dir,$(1))/SHA256SUMS) files in $(call revision_handoff_dir,$(1))"

@@ -1,11 +1,14 @@
-# Recovered base and final revisions
+# Layouts of the base and final revisions
 
-# Both revisions are laid out again from the fixed-RTL netlists that the
-# 1.1 configurations name, in release 1.1's frame: outline, rows, macros,
-# taps and pins are read from each revision's released layout and the grid
-# is the released one. Placement, spares, chains, clock tree, repairs and
-# routing are new, by the recovered derivative's stage scripts. Each
-# revision has a folder, a configuration and targets of its own.
+# Both revisions are laid out from their RTL in release 1.1's frame:
+# outline, rows, macros, taps and pins come from the committed frame
+# (flow/frame/, make frame-1-1-record) and the grid is 1.1's, from the same
+# grid script. Placement, spares, chains, clock tree, repairs and routing
+# are the recipe first used for the recovered derivative: the tree sized by
+# level, each SRAM clocked below its lane's gate before its port registers,
+# every spare flop on the ungated clock, and one hold repair on extracted
+# wires. Each revision has a folder, a configuration and targets of its own
+# (base-recovered-*, final-recovered-*, after the recipe).
 ifndef RECOVERED_MAKE
 $(error recovered/revisions.mk must be included after recovered/recovered.mk)
 endif
@@ -21,10 +24,9 @@ revision_flow = $(call revision_dir,$(1))/flow
 revision_synth = $(if $(filter base,$(1)),$(SYNTH_FIXED_DIR),$(FINAL_SYNTH_FIXED_DIR))
 revision_rtl = $(if $(filter base,$(1)),$(RTL_FILES),$(FINAL_RTL_FILES))
 revision_rtl_stamp = $(if $(filter final,$(1)),$(FINAL_RTL_STAMP))
-revision_released = $(if $(filter base,$(1)),build/flow,$(FINAL_FLOW_DIR))
-revision_frame = $(call revision_flow,$(1))/released_frame.tcl
-revision_config = $(if $(filter base,$(1)),signoff/$(TOP)_recovered.toml,signoff/$(TOP)_final_recovered.toml)
-revision_signoff = build/signoff/$(if $(filter base,$(1)),$(TOP)-recovered,$(TOP)-final-recovered)
+revision_frame = $(FRAME_1_1)
+revision_config = $(if $(filter base,$(1)),$(SIGNOFF_CONFIG),$(SIGNOFF_FINAL_CONFIG))
+revision_signoff = build/signoff/$(if $(filter base,$(1)),$(TOP),$(TOP)-final)
 
 # Clock tree, chosen by trial on the base and taken by the final
 # Levels without BUFx12f drew 0.18 mW less clock power on the base, but
@@ -83,30 +85,38 @@ FINAL_FRAME := $(REVISION_FRAME)
 export REVISION_SETUP_OPTIONS
 endif
 
-# Frame of each released layout
-# The frame file is replaced only when its content changes.
-define revision_frame_rules
-$(call revision_flow,$(1))/frame.sha: FORCE
-	$$(call stamp_inputs,,$(call revision_released,$(1))/8_eco.def eco/layout_frame.tcl)
+# Frame of release 1.1
+# Release 1.1's layouts were ECO'd layouts of netlists that the RTL no longer
+# gives; they build at commit 2efe8b1. Run this target there, or give it
+# RELEASE_1_1_LAYOUT, the flow folder of the base layout built at that commit,
+# to write the committed frame again from its stage 8_eco.
+RELEASE_1_1_LAYOUT ?= build/flow
+.PHONY: frame-1-1-record
+frame-1-1-record:
+	@echo "== frame of release 1.1 from $(RELEASE_1_1_LAYOUT)/8_eco"
+	test -s $(RELEASE_1_1_LAYOUT)/8_eco.odb && test -s $(RELEASE_1_1_LAYOUT)/8_eco.def
+	mkdir -p build/frame_1_1
+	FRAME_DB=$(RELEASE_1_1_LAYOUT)/8_eco.odb FRAME_FILE=build/frame_1_1/frame.tcl $(PNR) $(PNR_FLAGS) \
+		eco/layout_frame.tcl > build/frame_1_1/frame.log 2>&1 || { tail -3 build/frame_1_1/frame.log; exit 1; }
+	COMPARE_PINS=1 COMPARE_DB=$(RELEASE_1_1_LAYOUT)/8_eco.odb COMPARE_LISTING=build/frame_1_1/listing.txt \
+		$(PNR) $(PNR_FLAGS) recovered/compare_layouts.tcl > build/frame_1_1/listing.log 2>&1 \
+		|| { tail -3 build/frame_1_1/listing.log; exit 1; }
+	python3 recovered/frame_reference.py --target frame-1-1-record \
+		--source "release 1.1's base layout (stage 8_eco, commit 2efe8b1)" \
+		--frame build/frame_1_1/frame.tcl $(FRAME_1_1) --listing build/frame_1_1/listing.txt $(FRAME_1_1_LISTING) \
+		--def $(RELEASE_1_1_LAYOUT)/8_eco.def $(FRAME_1_1_DEF)
 
-$(call revision_frame,$(1)): $(call revision_flow,$(1))/frame.sha
-	@echo "== frame of the released $(1) layout"
-	FRAME_DB=$(call revision_released,$(1))/8_eco.odb FRAME_FILE=$$@.query $$(PNR) $$(PNR_FLAGS) eco/layout_frame.tcl
-	if cmp -s <(tail -n +2 $$@.query) <(tail -n +2 $$@ 2> /dev/null); then rm $$@.query; touch $$@; else mv $$@.query $$@; fi
-
-endef
-$(foreach revision,$(REVISIONS),$(eval $(call revision_frame_rules,$(revision))))
-
-# Released layouts and netlists that each revision starts from
-base_recovered_released := $(FINAL_DEF) synth-fixed
-final_recovered_released := final-layout final-synth-fixed
+# Netlists that each revision starts from
+base_recovered_netlist := synth-fixed
+final_recovered_netlist := final-synth-fixed
 
 # Stages of each revision
 define revision_rules
-.PHONY: $(1)-recovered-frame $(1)-recovered-place $(1)-recovered-cts $(1)-recovered-route $(1)-recovered-layout
+.PHONY: $(1)-recovered-frame $(1)-recovered-place $(1)-recovered-cts $(1)-recovered-route $(1)-recovered-layout \
+	$(1)-recovered-early
 
-$(1)-recovered-frame: $$($(1)_recovered_released)
-	$$(MAKE) --no-print-directory $(call revision_frame,$(1))
+$(1)-recovered-frame: $$($(1)_recovered_netlist)
+	test -s $(call revision_frame,$(1))
 
 $(1)-recovered-place: $(1)-recovered-frame
 	$$(call revision_make,$(1)) $(call revision_flow,$(1))/3_place.odb
@@ -119,6 +129,11 @@ $(1)-recovered-route: $(1)-recovered-frame
 
 $(1)-recovered-layout: $(1)-recovered-frame
 	$$(call revision_make,$(1)) gds layout-image
+
+# Placement checks that CI runs: the placed netlist proved equal to the
+# synthesized one, sign-off's early checks and the floorplan check
+$(1)-recovered-early: $(1)-recovered-frame
+	$$(call revision_make,$(1)) -o $(call revision_flow,$(1))/3_place.odb equiv early flow-check
 
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
@@ -144,20 +159,18 @@ $(1)-recovered-tree-trial:
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_trial_rules,$(revision))))
 
-# Clock balance of both recovered revisions
+# Clock balance of both revisions
 # A chip balances one tree for whichever revision it carries, so the mean
 # clock arrival at the port registers of both must agree within the
-# limit at every corner. Each own clock report writes the means, and
-# release 1.1's are listed beside them.
+# limit at every corner. Each own clock report writes the means.
 REVISION_BALANCE_LIMIT := 5
 revision_balance = python3 scripts/clock_balance.py --limit-ps $(1) \
-	--layout base-recovered $(call revision_dir,base)/checks/clock \
-	--layout final-recovered $(call revision_dir,final)/checks/clock \
-	--layout "base 1.1" build/checks/clock --layout "final 1.1" $(FINAL_DIR)/checks/clock
+	--layout base $(call revision_dir,base)/checks/clock \
+	--layout final $(call revision_dir,final)/checks/clock
 
 .PHONY: revisions-balance revisions-balance-fault
 revisions-balance:
-	@echo "== clock balance of the recovered base and final revisions"
+	@echo "== clock balance of the base and final revisions"
 	$(call revision_balance,$(REVISION_BALANCE_LIMIT))
 
 # Expect a limit below the measured difference to fail

@@ -27,34 +27,6 @@ brocket_rdoq-final,setup_slack_ns,0.026205
 brocket_rdoq-final,synth_cells,58366
 brocket_rdoq-final,timed_endpoints,74218
 brocket_rdoq-final,wire_length_um,406715
-brocket_rdoq-final-recovered,bench_lane_throughput,1
-brocket_rdoq-final-recovered,cell_area_um2,11775.4
-brocket_rdoq-final-recovered,core_area_um2,32609.7
-brocket_rdoq-final-recovered,die_area_um2,32609.7
-brocket_rdoq-final-recovered,excepted_endpoints,4
-brocket_rdoq-final-recovered,exceptions,4
-brocket_rdoq-final-recovered,hold_slack_ns,0.005402
-brocket_rdoq-final-recovered,max_delays_ns,1.111
-brocket_rdoq-final-recovered,period_ns,1.111
-brocket_rdoq-final-recovered,power_mw,67.7769
-brocket_rdoq-final-recovered,setup_slack_ns,0.02956
-brocket_rdoq-final-recovered,synth_cells,58366
-brocket_rdoq-final-recovered,timed_endpoints,74218
-brocket_rdoq-final-recovered,wire_length_um,400803
-brocket_rdoq-recovered,bench_lane_throughput,1
-brocket_rdoq-recovered,cell_area_um2,11543.7
-brocket_rdoq-recovered,core_area_um2,32609.7
-brocket_rdoq-recovered,die_area_um2,32609.7
-brocket_rdoq-recovered,excepted_endpoints,4
-brocket_rdoq-recovered,exceptions,4
-brocket_rdoq-recovered,hold_slack_ns,0.005447
-brocket_rdoq-recovered,max_delays_ns,1.111
-brocket_rdoq-recovered,period_ns,1.111
-brocket_rdoq-recovered,power_mw,66.9939
-brocket_rdoq-recovered,setup_slack_ns,0.029173
-brocket_rdoq-recovered,synth_cells,57014
-brocket_rdoq-recovered,timed_endpoints,73558
-brocket_rdoq-recovered,wire_length_um,397445
 brocket_rdoq_1ghz,bench_lane_throughput,1
 brocket_rdoq_1ghz,cell_area_um2,12097.4
 brocket_rdoq_1ghz,core_area_um2,32609.7

@@ -52,50 +52,14 @@ clock-report-fault: $(FINAL_DEF_VIEW) $(FINAL_SPEF_VIEW)
 	grep -q 'over the limit' $(CHECKS_DIR)/clock_fault/SS_func.log
 	@echo "clock-report-fault: the limit was enforced"
 
-# Compare each layout stage with the one it starts from
-# The spare-cell stage may only add spare cells and their tie cells and put
-# the fill back; the metal-only change must keep every cell, fill included,
-# and reroute only a short list of nets.
-COMPARE_MAX_NETS ?= 100
-.PHONY: layout-compare layout-compare-fault
-layout-compare: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def
-	@echo "== compare of the layout stages"
-	mkdir -p $(CHECKS_DIR)/compare
-	python3 scripts/compare_layouts.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/7_spares.def \
-		--cells --fill-may-change --added 'spare_g*' | tee $(CHECKS_DIR)/compare/spares.log
-	python3 scripts/compare_layouts.py $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def \
-		--base-layers --nets-out $(CHECKS_DIR)/compare/eco_nets.txt --max-nets $(COMPARE_MAX_NETS) \
-		| tee $(CHECKS_DIR)/compare/eco.log
-
-# Move one spare cell of the ECO'd layout in a copy and expect the
-# base-layer compare to fail
-layout-compare-fault: $(FLOW_RESULTS)/7_spares.def $(FLOW_RESULTS)/8_eco.def
-	@echo "== base-layer compare with one cell moved"
-	mkdir -p $(CHECKS_DIR)/compare_fault
-	sed -f tests/cases/eco_cell_moved.sed $(FLOW_RESULTS)/8_eco.def > $(CHECKS_DIR)/compare_fault/8_eco.def
-	! python3 scripts/compare_layouts.py $(FLOW_RESULTS)/7_spares.def $(CHECKS_DIR)/compare_fault/8_eco.def \
-		--base-layers | tee $(CHECKS_DIR)/compare_fault/check.log
-	@echo "layout-compare-fault: the moved cell was found"
-
 # Trace every spare flop's clock back to the clock port
-SPARE_CLOCKS_FAULT_NETLIST ?= build/flow/8_eco.v
-.PHONY: spare-clocks spare-clocks-fault spare-clocks-selftest
+.PHONY: spare-clocks spare-clocks-selftest
 spare-clocks: $(FINAL_NETLIST_VIEW)
 	@echo "== spare flop clocks"
 	python3 scripts/check_spare_clocks.py --netlist $<
 
-# The released base layout hung its spares on gated leaves after routing, so
-# the check must fail on it. The netlist is read as released and is kept out
-# of the prerequisites, so that make never rebuilds it.
-spare-clocks-fault:
-	@echo "== spare flop clocks on the released base netlist"
-	test -f $(SPARE_CLOCKS_FAULT_NETLIST)
-	mkdir -p $(CHECKS_DIR)/spare_clocks_fault
-	! python3 scripts/check_spare_clocks.py --netlist $(SPARE_CLOCKS_FAULT_NETLIST) \
-		| tee $(CHECKS_DIR)/spare_clocks_fault/check.log
-	grep -Eq 'FAIL [0-9]+ spare flops? (is|are) gated' $(CHECKS_DIR)/spare_clocks_fault/check.log
-	@echo "spare-clocks-fault: the gated spare flops were found"
-
+# The check must pass on a netlist with ungated spare flops and fail on one
+# with a gated spare flop.
 spare-clocks-selftest:
 	@echo "== spare flop clock check on its own test netlists"
 	mkdir -p $(CHECKS_DIR)/spare_clocks_selftest

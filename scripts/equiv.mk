@@ -1,20 +1,15 @@
 # Equivalence of the routed netlist
 
-# The routed layout carries the metal-only change of the level-bus pause, so
-# its netlist is proved against the netlist and the RTL that have the fix,
-# and must differ from the 1.0 netlist and the 1.0 RTL.
+# The routed netlist is proved against the synthesized netlist and the RTL.
 EQUIV_DIR ?= build/equiv
 ROUTED_NETLIST ?= $(FLOW_RESULTS)/$(LAYOUT_STAGE).v
 ROUTED_GOLDEN ?= $(SYNTH_FIXED_DIR)/$(TOP).v
-ROUTED_UNFIXED ?= $(SYNTH_NETLIST)
 ROUTED_RTL ?= $(RTL_FILES)
 ROUTED_RTL_HINTS ?= $(SYNTH_FIXED_DIR)/run/hints
-ROUTED_UNFIXED_RTL ?= $(SYNTH_RTL_FILES)
-ROUTED_UNFIXED_HINTS ?= $(SYNTH_DIR)/run/hints
 ROUTED_FAULT_RULE ?= tests/cases/routed_gate_swap.sed
 ROUTED_FAULT_DIR = $(EQUIV_DIR)/routed_fault
 
-.PHONY: equiv-routed equiv-routed-fault equiv-routed-rtl equiv-routed-unfixed
+.PHONY: equiv-routed equiv-routed-fault equiv-routed-rtl
 equiv-routed: $(EQUIV_DIR)/routed/pass
 	@grep -E '^(compare points proved|verdict):' $(EQUIV_DIR)/routed/run/result.txt | sed 's/^/equiv-routed: /'
 
@@ -63,23 +58,3 @@ $(EQUIV_DIR)/routed_rtl/pass: $(EQUIV_DIR)/routed_rtl/inputs.sha
 
 equiv-routed-rtl: $(EQUIV_DIR)/routed_rtl/pass
 	@grep -E '^(compare points proved|verdict):' $(EQUIV_DIR)/routed_rtl/run/result.txt | sed 's/^/equiv-routed-rtl: /'
-
-# The routed netlist must differ from the 1.0 netlist and from the 1.0 RTL
-# Each proof must end in a difference; a pass, an undecided point or a run
-# that stops without a verdict fails the target.
-equiv-routed-unfixed:
-	@echo "== equivalence of $(ROUTED_NETLIST) with the 1.0 netlist and RTL, which must differ"
-	if LANES=$(LANES) $(EQUIV_RUN) netlist $(ROUTED_UNFIXED) $(ROUTED_NETLIST) $(EQUIV_DIR)/unfixed_netlist; then \
-	    echo "equiv-routed-unfixed: the routed netlist was proved equal to the 1.0 netlist"; exit 1; \
-	fi
-	grep -q '^result: not-equal' $(EQUIV_DIR)/unfixed_netlist/result.txt \
-		|| { echo "equiv-routed-unfixed: the netlist proof failed without finding a difference"; exit 1; }
-	if LANES=$(LANES) $(EQUIV_RUN) rtl $(ROUTED_NETLIST) $(ROUTED_UNFIXED_HINTS) $(EQUIV_DIR)/unfixed_rtl \
-		$(ROUTED_UNFIXED_RTL); then \
-	    echo "equiv-routed-unfixed: the routed netlist was proved equal to the 1.0 RTL"; exit 1; \
-	fi
-	grep -q '^result: not-equal' $(EQUIV_DIR)/unfixed_rtl/result.txt \
-		|| { echo "equiv-routed-unfixed: the RTL proof failed without finding a difference"; exit 1; }
-	@grep -h -E '^(result|differences?|first difference)' $(EQUIV_DIR)/unfixed_netlist/result.txt \
-		$(EQUIV_DIR)/unfixed_rtl/result.txt | sed 's/^/equiv-routed-unfixed: /'
-	@echo "equiv-routed-unfixed: both proofs found the change"

@@ -198,7 +198,7 @@ def write_models(masters, model_dir, sram_dir, out_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default=os.environ.get("FLOW_RESULTS", "build/flow") + "/" + os.environ.get("LAYOUT_STAGE", "8_eco") + ".v")
+    parser.add_argument("--netlist", default=os.environ.get("FLOW_RESULTS", "build/flow") + "/" + os.environ.get("LAYOUT_STAGE", "6_final") + ".v")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--top", default="brocket_rdoq")
     parser.add_argument("--bench", default="scripts/scan_shift_tb.sv")

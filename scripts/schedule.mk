@@ -1,11 +1,11 @@
 # Sign-off of every configuration, side by side
 
-# make signoff first builds the RTL copies and the netlists of all seven
+# make signoff first builds the RTL copies and the netlists of all five
 # configurations, then runs their layouts, sign-off runs and own checks as
 # units of a parallel make. A unit starts once the units that it reads are
 # done, and at most SIGNOFF_UNITS run at once. Each layout stage keeps the
-# thread count that its stamp holds, so the released layouts rebuild as
-# released whatever the order.
+# thread count that its stamp holds, so the layouts rebuild as they were
+# whatever the order.
 #
 # A whole sign-off run on all 15 cores peaked at 31 GB, and two runs at 7
 # cores each, side by side, took all 47 GB of the machine until one was
@@ -16,61 +16,43 @@ SCHEDULE_DIR := build/signoff/schedule
 
 # Sign-off lane, in the order in which the layouts are ready
 schedule_lane_four := base
-schedule_lane_base-recovered := four
-schedule_lane_recovered := base-recovered
-schedule_lane_final := recovered
-schedule_lane_grade := final
-schedule_lane_final-recovered := grade
+schedule_lane_final := four
+schedule_lane_recovered := final
+schedule_lane_grade := recovered
 
 # Each unit's makes run their own targets one at a time, as they do alone
 SCHEDULE_MAKE = $(MAKE) --no-print-directory -j1
 
-# Layouts, each after the layouts whose frame it reads
-SCHEDULE_LAYOUTS := base final grade four recovered base-recovered final-recovered
-schedule_layout_base := $(SCHEDULE_MAKE) $(FINAL_DEF) $(FINAL_GDS) layout-image
-schedule_layout_final := $(SCHEDULE_MAKE) final-layout
+# Layouts, each after the layouts that it reads
+SCHEDULE_LAYOUTS := base final grade four recovered
+schedule_layout_base := $(SCHEDULE_MAKE) base-recovered-layout
+schedule_layout_final := $(SCHEDULE_MAKE) final-recovered-layout
 schedule_layout_grade := $(SCHEDULE_MAKE) grade-layout
 schedule_layout_four := $(SCHEDULE_MAKE) four-lane-layout
 schedule_layout_recovered := $(SCHEDULE_MAKE) recovered-layout RECOVERED_START=
-schedule_layout_base-recovered := $(SCHEDULE_MAKE) base-recovered-layout
-schedule_layout_final-recovered := $(SCHEDULE_MAKE) final-recovered-layout
-schedule_after_final := base
-schedule_after_grade := base
 schedule_after_recovered := four
-schedule_after_base-recovered := base
-schedule_after_final-recovered := final
 
 # Sign-off run and own checks of each configuration
+# The grade's own checks compare its grid with the base's layout.
 schedule_config_base := $(SIGNOFF_CONFIG)
 schedule_config_final := $(SIGNOFF_FINAL_CONFIG)
 schedule_config_grade := $(GRADE_CONFIG)
 schedule_config_four := $(FOUR_CONFIG)
 schedule_config_recovered := $(RECOVERED_CONFIG)
-schedule_config_base-recovered := $(call revision_config,base)
-schedule_config_final-recovered := $(call revision_config,final)
 schedule_flags_base := $(SIGNOFF_FLAGS)
-schedule_flags_final := $(SIGNOFF_FLAGS)
+schedule_flags_final := $(FINAL_SIGNOFF_FLAGS)
 schedule_flags_grade := $(GRADE_SIGNOFF_FLAGS)
 schedule_flags_four := $(FOUR_SIGNOFF_FLAGS)
 schedule_flags_recovered := $(RECOVERED_SIGNOFF_FLAGS)
-schedule_flags_base-recovered := $(BASE_RECOVERED_SIGNOFF_FLAGS)
-schedule_flags_final-recovered := $(FINAL_RECOVERED_SIGNOFF_FLAGS)
-schedule_checks_base := $(OWN_CHECKS)
-schedule_checks_final := $(addprefix final-,$(OWN_CHECKS)) final-compare
+schedule_checks_base := base-recovered-checks
+schedule_checks_final := final-recovered-checks
 schedule_checks_grade := grade-checks
 schedule_checks_four := four-lane-checks
 schedule_checks_recovered := recovered-checks
-schedule_checks_base-recovered := base-recovered-checks
-schedule_checks_final-recovered := final-recovered-checks
+schedule_checks_after_grade := base
 
-# Command of a check: the final revision's own checks run in its sub-make
-schedule_command = $(if $(filter final-compare final-recovered-%,$(1)),$(SCHEDULE_MAKE) $(1),$(if \
-	$(filter final-%,$(1)),$(FINAL_CHECK_MAKE) -j1 $(patsubst final-%,%,$(1)),$(SCHEDULE_MAKE) $(1)))
-
-# Release checks of the layouts built before this release
-SCHEDULE_RELEASED := released-check released-grade-check released-four-lane-check released-recovered-check \
-	released-revisions-check \
-	released-gds-check
+# Command of a check
+schedule_command = $(SCHEDULE_MAKE) $(1)
 
 # Time a command into the schedule's log, and fail as it does
 # Arguments: name, command.
@@ -83,14 +65,12 @@ schedule_check = { $(call schedule_timed,$(2),$(call schedule_command,$(2))) || 
 
 .PHONY: signoff-sources signoff-units $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS)) \
 	$(addprefix schedule-signoff-,$(SCHEDULE_LAYOUTS)) $(addprefix schedule-checks-,$(SCHEDULE_LAYOUTS)) \
-	schedule-released schedule-balance
+	schedule-balance
 
 # Copies of the RTL, then every netlist, three at a time
 signoff-sources:
-	$(MAKE) --no-print-directory $(RTL_1_0_STAMP) $(FINAL_RTL_STAMP) $(FINAL_RTL_1_0_STAMP) $(GRADE_RTL_STAMP) \
-		$(FOUR_RTL_STAMP)
-	$(MAKE) --no-print-directory -j3 $(SYNTH_NETLIST) $(SYNTH_SDC) synth-fixed final-synth final-synth-fixed \
-		grade-synth four-lane-synth
+	$(MAKE) --no-print-directory $(FINAL_RTL_STAMP) $(GRADE_RTL_STAMP) $(FOUR_RTL_STAMP)
+	$(MAKE) --no-print-directory -j3 synth-fixed final-synth-fixed grade-synth four-lane-synth
 
 define schedule_rules
 schedule-layout-$(1): $(addprefix schedule-layout-,$(schedule_after_$(1)))
@@ -106,7 +86,7 @@ schedule-signoff-$(1): schedule-layout-$(1) $(addprefix schedule-signoff-,$(sche
 	    $$(schedule_flags_$(1))) || echo "signoff-$(1)" >> $(SCHEDULE_DIR)/$(1)-signoff.failed; }
 	@touch $(SCHEDULE_DIR)/$(1)-signoff.done
 
-schedule-checks-$(1): schedule-layout-$(1)
+schedule-checks-$(1): schedule-layout-$(1) $(addprefix schedule-layout-,$(schedule_checks_after_$(1)))
 	@echo "== own checks of $(1)"
 	@rm -f $(SCHEDULE_DIR)/$(1)-checks.failed $(SCHEDULE_DIR)/$(1)-checks.done
 	@$$(foreach check,$$(schedule_checks_$(1)),$$(call schedule_check,$(1)-checks,$$(check)))
@@ -115,22 +95,15 @@ schedule-checks-$(1): schedule-layout-$(1)
 endef
 $(foreach layout,$(SCHEDULE_LAYOUTS),$(eval $(call schedule_rules,$(layout))))
 
-schedule-released: $(addprefix schedule-layout-,$(SCHEDULE_LAYOUTS))
-	@rm -f $(SCHEDULE_DIR)/released.failed $(SCHEDULE_DIR)/released.done
-	@$(foreach check,$(SCHEDULE_RELEASED),$(call schedule_check,released,$(check)))
-	@touch $(SCHEDULE_DIR)/released.done
-
-# Clock balance of the recovered pair, once the clock reports of all four
-# three-lane revisions stand
-schedule-balance: schedule-checks-base schedule-checks-final schedule-checks-base-recovered \
-	schedule-checks-final-recovered
+# Clock balance of the base and final revisions, once both clock reports stand
+schedule-balance: schedule-checks-base schedule-checks-final
 	@rm -f $(SCHEDULE_DIR)/balance.failed $(SCHEDULE_DIR)/balance.done
 	@$(call schedule_check,balance,revisions-balance)
 	@touch $(SCHEDULE_DIR)/balance.done
 
-SCHEDULE_UNITS := $(foreach layout,$(SCHEDULE_LAYOUTS),$(layout)-signoff $(layout)-checks) released balance
+SCHEDULE_UNITS := $(foreach layout,$(SCHEDULE_LAYOUTS),$(layout)-signoff $(layout)-checks) balance
 signoff-units: $(foreach layout,$(SCHEDULE_LAYOUTS),schedule-signoff-$(layout) schedule-checks-$(layout)) \
-	schedule-released schedule-balance
+	schedule-balance
 
 # Expect the times report to fail on a line that it cannot read
 .PHONY: schedule-times-fault

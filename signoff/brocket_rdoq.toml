@@ -1,21 +1,36 @@
-# Brocket-RDOQ sign-off configuration
+# Brocket-RDOQ sign-off configuration: the base revision
 
 include = ["signoff/brocket_rdoq.limits.toml", "signoff/bump_sources.toml"]
 design = "design.json"
 
 [vars]
-layout = "build/flow"
+layout = "build/base_recovered/flow"
 
 [files]
 synth = "build/synth_fixed/brocket_rdoq.v"
-def = "$layout/8_eco.def"
-gds = "$layout/8_eco.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
-# Metal-only change of the level-bus pause on the spare-cell layout
+# Frame of release 1.1
+# The layout is new, in release 1.1's outline, pins, macros, rows, taps and
+# grid. The start holds 1.1's outline, rows and pins (flow/frame/); make
+# base-recovered-compare checks macros, taps and grid against its listing.
 [frozen]
-start = "$layout/7_spares.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the level-bus pause is fixed by reconnecting spare cells of the routed spare-cell layout: no cell is added, moved, resized or removed, the fill stays, and only the nets whose pins change are routed again"
+start = "flow/frame/release_1_1.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the base revision is laid out from its RTL in release 1.1's frame, with its outline, pins and pin order"
+
+# Own targets of the layout
+# Release 1.1's ECO'd layout of this revision placed 69,750 cells, 6,542 of them
+# hold cells, and drew 68.00 mW on the same workload; the bounds are those
+# of the recovered layouts of release 1.5.
+[[goal]]
+figure = "placed_cells"
+max = 67133
+
+[[goal]]
+figure = "power_mw"
+max = 67.0
 
 # Modes
 [[mode]]
@@ -57,7 +72,7 @@ model = ["rtl/sram_models/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop but the synchronizer for a scan flop and stitches 16 chains after global placement, and scan_out is tied low in the RTL"
+reason = "the flow swaps every flop but the synchronizer for a scan flop and stitches 16 chains after global placement, and the spare flops stay out of them, and scan_out is tied low in the RTL"
 
 # Reset
 [[crossing]]
@@ -89,7 +104,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh build/flow/8_eco.def"
-command = "python3 scripts/check_vt_share.py build/flow/8_eco.def"
+build = "bash tests/cases/slvt_everywhere.sh build/base_recovered/flow/6_final.def"
+command = "python3 scripts/check_vt_share.py build/base_recovered/flow/6_final.def"
 says = "FAIL"
-needs = ["build/flow/8_eco.def"]
+needs = ["build/base_recovered/flow/6_final.def"]

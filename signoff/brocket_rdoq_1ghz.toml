@@ -11,6 +11,15 @@ synth = "build/grade/synth/brocket_rdoq.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Frame of release 1.1
+# The grade is laid out in release 1.1's outline, pins, macros, rows and
+# taps, with the base's grid on M8 and M9 (make grade-compare). The start
+# holds 1.1's outline, rows, macros, taps and pins (flow/frame/).
+[frozen]
+start = "flow/frame/release_1_1.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade is laid out from its RTL in release 1.1's frame, with its outline, pins and pin order"
+
 # Modes
 [[mode]]
 name = "func"

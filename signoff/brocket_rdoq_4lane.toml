@@ -11,6 +11,14 @@ synth = "build/four_lane/synth/brocket_rdoq.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# Frame of release 1.3
+# The layout is new, in release 1.3's outline and pins. The start holds
+# 1.3's outline, rows, macros, taps and pins (flow/frame/).
+[frozen]
+start = "flow/frame/release_1_3_four_lane.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the derivative is laid out from its RTL again in release 1.3's outline, with its pins and pin order"
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,24 +1,37 @@
-# Brocket-RDOQ final revision sign-off configuration
+# Brocket-RDOQ sign-off configuration: the final revision
 
 include = ["signoff/brocket_rdoq.limits.toml", "signoff/bump_sources.toml"]
 name = "brocket_rdoq-final"
 design = "designs/final.json"
 
 [vars]
-layout = "build/final/flow"
+layout = "build/final_recovered/flow"
 
 [files]
 synth = "build/final/synth_fixed/brocket_rdoq.v"
-def = "$layout/8_eco.def"
-gds = "$layout/8_eco.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
-# Metal-only change of the level-bus pause on the spare-cell layout
-# The frame of the spare-cell layout is the base's, which the project's
-# compare of both layouts checks again on the ECO'd layouts.
+# Frame of release 1.1
+# The layout is new, in release 1.1's outline, pins, macros, rows, taps and
+# grid. The start holds 1.1's outline, rows and pins (flow/frame/); make
+# final-recovered-compare checks macros, taps and grid against its listing.
 [frozen]
-start = "$layout/7_spares.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the level-bus pause is fixed by reconnecting spare cells of the routed spare-cell layout: no cell is added, moved, resized or removed, the fill stays, and only the nets whose pins change are routed again"
+start = "flow/frame/release_1_1.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision is laid out from its RTL in release 1.1's frame, with its outline, pins and pin order"
+
+# Own targets of the layout
+# Release 1.1's ECO'd layout of this revision placed 71,633 cells, 6,649 of them
+# hold cells, and drew 68.69 mW on the same workload; the bounds are those
+# of the recovered layouts of release 1.5.
+[[goal]]
+figure = "placed_cells"
+max = 68973
+
+[[goal]]
+figure = "power_mw"
+max = 67.7
 
 # Own targets of the final revision
 # The drop adds about 8% of logic to the base in the requirements, so the
@@ -67,7 +80,7 @@ model = ["rtl/sram_models/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop but the synchronizer for a scan flop and stitches 16 chains after global placement, and scan_out is tied low in the RTL"
+reason = "the flow swaps every flop but the synchronizer for a scan flop and stitches 16 chains after global placement, and the spare flops stay out of them, and scan_out is tied low in the RTL"
 
 # Reset
 [[crossing]]
@@ -99,7 +112,7 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "slvt_everywhere"
-build = "bash tests/cases/slvt_everywhere.sh build/final/flow/8_eco.def"
-command = "python3 scripts/check_vt_share.py build/final/flow/8_eco.def"
+build = "bash tests/cases/slvt_everywhere.sh build/final_recovered/flow/6_final.def"
+command = "python3 scripts/check_vt_share.py build/final_recovered/flow/6_final.def"
 says = "FAIL"
-needs = ["build/final/flow/8_eco.def"]
+needs = ["build/final_recovered/flow/6_final.def"]
