@@ -301,6 +301,7 @@ include eco/eco.mk
 include flow/views.mk
 include grade/grade.mk
 include four_lane/four_lane.mk
+include tests/throughput.mk
 include four_lane/views.mk
 include four_lane/hold_buffers.mk
 include recovered/recovered.mk

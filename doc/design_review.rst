@@ -178,7 +178,7 @@ found it and what covers it now.
      - low
      - A 760 ps bound on the loop registers in synthesis alone.
      - The trial report of both placements (``make base-report``,
-       ``make final-report``).
+       ``make final-report``, at commit ``2efe8b1``).
    * - LF-3
      - A 4x4 TU can pause once before its beat 2 on the level bus, which
        the interface had ruled out. The bench saw it once in
@@ -200,6 +200,26 @@ found it and what covers it now.
      - low
      - Separate columns for cells and area, and the grid pitch corrected.
      - ``runs/runs.rst``, ``doc/integration.rst``.
+   * - LF-5
+     - The group decision chose the last CG in raster CG order, while AVS2
+       scans the CGs of a TU in zig-zag order ("AVS2—Making Video Coding
+       Smarter", IEEE Signal Processing Magazine, March 2015, Standards in
+       a Nutshell, section on entropy coding). A 16x16 TU with a strong
+       level at position 0 of CG 2 and of CG 4 got ``lvl_last_pos`` in
+       CG 4, which comes before CG 2 in the zig-zag order, so the entropy
+       coder would not code the level of CG 2. The zeroing and the last-CG
+       rate of 16x16 and 32x32 TUs followed the same raster order.
+     - high
+     - The group decision reads the records in the zig-zag CG order and
+       takes the last-CG rate from the position in that order, and the
+       output writer zeroes by that order. ``G`` keeps its raster number,
+       and 4x4 and 8x8 TUs are unchanged.
+     - ``test=levels``, with the directed 16x16 TU above and two 32x32
+       TUs with levels in CG 7 and CG 8, and in CG 9 and CG 16, in which
+       the model must pick the later CG in the zig-zag order; the bench's
+       stream rule, which reads level positions in the zig-zag CG order; the
+       layouts' sign-off on the changed RTL in run 028
+       (``runs/028_zigzag_cg_order.rst``).
    * - R-3
      - The fault inputs that the project writes stood in ``tests/faults/``,
        where the requirements keep them in ``tests/cases/``.
@@ -215,8 +235,9 @@ found it and what covers it now.
        against flat timing to 2 ps on the pessimistic side. With a weaker
        driver and 16 fF loads the models still read up to 12.8 ps
        optimistic, and ``rst_n`` hold has no check in either view.
-     - ``make wrapper-timing``, which fails on any optimistic port check,
-       and ``make wrapper-timing-fault-margin`` on the raw models
+     - The wrapper timing of every configuration's views target, which
+       fails on any optimistic port check, and its fault
+       ``wrapper-timing-fault-margin`` on the raw models
        (``runs/014_release_1_1.rst``).
    * - R-5
      - The run records gave slack figures but no path.
@@ -268,20 +289,21 @@ found it and what covers it now.
        5.30 ps optimistic with ``HB1xp67_ASAP7_75t_R`` drivers and the
        final 0.16 ps on ``rst_n`` with ``BUFx12f_ASAP7_75t_L``.
      - medium
-     - ``make wrapper-range`` times the delivered models at the corners of
+     - The views targets time the delivered models at the corners of
        a stated range; the integration notes give the 1.1 range, and the
        grade's margin step counts the corners of its own wider range.
-     - ``make wrapper-range`` on the 1.1 views and ``make grade-views`` on
-       the grade's; ``make wrapper-range-fault`` at
-       ``HB1xp67_ASAP7_75t_R`` with 16 fF must fail, and does.
+     - The wrapper range of every configuration's views target (``make
+       base-recovered-views``, ``make grade-views`` and the others); its
+       fault ``wrapper-range-fault`` at ``HB1xp67_ASAP7_75t_R`` with 16 fF
+       must fail.
    * - G-4
      - A make setting named with the ``FLOW_`` prefix entered every stage
        stamp, so both 1.1 layouts were rebuilt once in the working build.
      - low
      - The setting is named ``SDC_FLOW_SOURCE``; settings that must not
        touch the released stamps avoid the stage prefixes.
-     - ``make released-check``, which found the rebuilt netlists and DEFs
-       equal to the release run's.
+     - ``make released-check`` at commit ``2efe8b1``, which found the
+       rebuilt netlists and DEFs equal to the release run's.
 
 Review of the 1 GHz grade's plan
 --------------------------------
@@ -312,7 +334,7 @@ work on it started. The five findings below are fixed in the grade's build
        (``designs/grade_1ghz.json``, 1.000 ns) and its own constraints
        (``constraints/brocket_rdoq_1ghz.sdc``). Its stage scripts are named
        by settings outside the stamps, so no released stamp changed.
-     - ``make released-check`` in ``make signoff`` compares the rebuilt
+     - ``make released-check`` at commit ``2efe8b1`` compares the rebuilt
        1.1 netlists and DEFs with the hashes of the release run
        (``runs/release_1_1.sha256``); ``make released-check-fault`` changes
        one DEF line and fails. The grade's RTL copy equals ``rtl/``
@@ -447,8 +469,8 @@ check or run that covers it. The layout figures come from
        written from the release 1.2 run's build and committed in ``runs/``,
        beside the grade's netlist and DEF hashes
        (``runs/release_1_2.sha256``).
-     - ``make released-gds-check`` and ``make released-grade-check`` in
-       ``make signoff``; ``make released-gds-check-fault`` moves one shape
+     - ``make released-gds-check`` and ``make released-grade-check`` at
+       commit ``2efe8b1``; ``make released-gds-check-fault`` moves one shape
        by one database unit and fails on that layer alone.
 
 The review's lesser notes are covered as follows.
@@ -538,7 +560,7 @@ found the points below. The figures come from
        a shape digest. The check also fails on a file in the copy that the
        hashes do not name. The hand-off lists the RTL files that synthesis
        read with their sha256.
-     - ``make released-four-lane-check`` in ``make signoff``; its fault
+     - ``make released-four-lane-check`` at commit ``2efe8b1``; its fault
        (the copy's top at three lanes fails on that file alone);
        ``make four-lane-handoff``.
    * - R3-2
@@ -591,7 +613,7 @@ found the points below. The figures come from
      - low
      - ``scripts/check_views.py`` fails unless M1 to M7 are all blocked
        and both supply pins have shapes.
-     - ``make check-views`` on every configuration's views;
+     - The view check of every configuration's views target;
        ``check-views-fault-obstruction``.
    * - R3-8
      - Outside their drive and load range the derivative's models can read
@@ -631,7 +653,8 @@ run or check that covers it. The figures come from
        signoff`` with its released checks, and the stamps of every released
        layout are unchanged.
      - ``make signoff`` with all five configurations; released-check,
-       released-grade-check, released-four-lane-check and the GDS digests;
+       released-grade-check, released-four-lane-check and the GDS digests
+       at commit ``2efe8b1``;
        the variant's ``frozen`` item and ``make recovered-compare`` with its
        fault target.
    * - HR-02
@@ -766,8 +789,9 @@ from ``runs/024_released_layouts_measured.rst``,
        judged: at most 67,133 and 68,973 placed cells, and hold cells at
        most 2,289 and 2,327. The recovered layouts place 64,633 and
        65,932 cells, with 1,441 and 1,299 hold cells.
-     - ``make released-measure`` on 1.1; ``make base-recovered-measure``
-       and ``final-recovered-measure``; the ``placed_cells`` goals.
+     - ``make released-measure`` on 1.1, ``make base-recovered-measure``
+       and ``final-recovered-measure`` at commit ``2efe8b1``; the
+       ``placed_cells`` goals.
    * - BR-03
      - A serial ``make signoff`` of seven configurations takes about 300
        minutes, and faster thread counts would break the released hashes.
@@ -824,8 +848,8 @@ Findings of the recovered revisions
        to 66.994 mW, within its goal by 0.006 mW. The final stays at
        67.777 mW against 67.7 mW after the same attempts and stands in
        ``tb/pending``, and runs without the release bars.
-     - ``make base-recovered-measure`` (power by group); sign-off's power
-       and goal.
+     - ``make base-recovered-measure`` (power by group) at commit
+       ``2efe8b1``; sign-off's power and goal.
    * - BR-F3
      - The scan-shift check's tracer stopped at two clock inverters that
        setup repair put on a scan net of the final revision.
@@ -838,7 +862,8 @@ Findings of the recovered revisions
        repair that the router took back.
      - low
      - A repair that the router takes back counts no hold buffers.
-     - ``make base-recovered-measure``; the hold-buffer fault targets.
+     - ``make base-recovered-measure`` at commit ``2efe8b1``; the
+       hold-buffer fault targets.
 
 1.4's findings on three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

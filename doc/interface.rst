@@ -29,7 +29,8 @@ except through reset.
    * - ``coef_ready``
      - out
      - 1
-     - the block takes the beat
+     - the block takes the beat; does not depend on ``coef_valid``, and is
+       high while the block is idle
    * - ``coef_data``
      - in
      - 64
@@ -81,7 +82,10 @@ except through reset.
    * - ``lvl_last_pos``
      - out
      - 10
-     - last significant position, ``16 G + i``; steady through the TU
+     - last significant position ``16 G + i``, steady through the TU.
+       ``G`` is the raster number of the last coded CG and ``i`` the scan
+       position of its last level. Every level of a CG after ``G`` in the
+       zig-zag CG order (:doc:`specification`, Scan orders) is 0.
    * - ``cost_valid``
      - out
      - 1
@@ -109,7 +113,9 @@ except through reset.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; 0 in functional operation
+     - scan shift enable; 0 in functional operation. A scan shift leaves
+       every register and SRAM, the rate table included, unknown. Reset the
+       block and load every table before functional use.
    * - ``scan_in``
      - in
      - 16
@@ -129,10 +135,10 @@ row 3; position ``p`` of a beat is column ``p`` of the CG. A TU has 4, 16,
 64 or 256 beats for sizes 0 to 3. The sideband is read only with
 ``coef_first``.
 
-While ``lvl_ready`` stays high, the beats of one TU leave on consecutive
-cycles. The levels of a TU leave on the level bus in the same order and beat count,
-so position ``p`` of a level beat is column ``p`` of the coefficient beat
-that it answers. The TU's RD cost leaves on the cost bus with
+Inside a TU, ``lvl_valid`` is low only in a cycle in which ``lvl_ready`` is
+low. The levels of a TU leave on the level bus in the same order and beat
+count, so position ``p`` of a level beat is column ``p`` of the coefficient
+beat that it answers. The TU's RD cost leaves on the cost bus with
 ``cost_status`` low. A 32-bit cost is below ``2^26``.
 
 When the cost of a TU has left the cost bus at least 32 cycles before the
@@ -208,7 +214,9 @@ Malformed packets
 -----------------
 
 Each case below counts once in the status word, however many faults the
-packet has. The bus is never stalled beyond the padding of a short TU.
+packet has. A malformed TU never stalls the bus beyond its own padding. A
+malformed configuration packet, an unknown command included, waits for the
+drain like any other configuration packet.
 
 .. list-table::
    :header-rows: 1
@@ -229,20 +237,25 @@ packet has. The bus is never stalled beyond the padding of a short TU.
    * - beats with no packet open and ``coef_first`` low
      - discarded; one count per run
    * - an unknown command
-     - consumed up to ``coef_last``
+     - consumed up to ``coef_last``, or up to the next beat with
+       ``coef_first``, which starts the next packet
    * - a configuration packet with too few payload beats
      - the beats received are written; the other entries keep their values
    * - a configuration packet with too many payload beats
-     - surplus beats are discarded up to ``coef_last``
+     - surplus beats are discarded up to ``coef_last``, or up to the next
+       beat with ``coef_first``, which starts the next packet
    * - a configuration packet cut short by ``coef_first``
      - the entries received are kept
    * - a status packet with payload beats
-     - the status word is queued; the packet counts in later status words
+     - the status word is queued, and the payload beats are discarded up
+       to ``coef_last``, or up to the next beat with ``coef_first``, which
+       starts the next packet. The packet counts in later status words.
 
-A TU that reaches its beat count without ``coef_last`` is malformed even
-when the next beat carries ``coef_first``. A run of stray beats ends only at
-a beat with ``coef_first``, not at ``coef_last``. The status word queued by
-a packet does not count that packet itself.
+A TU or a configuration packet that reaches its beat count without
+``coef_last`` is malformed even when the next beat carries ``coef_first``.
+A run of stray beats ends only at a beat with ``coef_first``, not at
+``coef_last``. The status word queued by a packet does not count that
+packet itself.
 
 Ordering and shared resources
 -----------------------------
@@ -269,8 +282,14 @@ Ordering and shared resources
      - the cost bus goes on, and the block takes TUs until every lane's
        buffer is full; then ``coef_ready`` falls
    * - cost bus stalled by ``cost_ready``
-     - each lane holds one decided TU cost; the lane then stops after its
-       next trellis, and the coefficient bus stalls in turn
+     - each lane holds one decided TU cost and stops after its next
+       trellis, and the coefficient bus stalls in turn. The levels of every
+       decided TU still leave on the level bus. How many TUs are taken
+       before ``coef_ready`` falls is free.
+   * - status packets while the cost bus is stalled
+     - at least four status words wait in the block. A status packet that
+       finds the queue full is held like a configuration header, and
+       ``coef_ready`` falls once it and at most two later beats are taken.
    * - the buffer macro's single port
      - trellis reads and write-backs, then output reads, then fill writes;
        internal only, with no effect on order or results
@@ -287,7 +306,7 @@ fell inside a setup window), ``coef_ready``, ``lvl_valid`` and
 flight is lost, and the next packet must start with ``coef_first``. A reset
 in the middle of a rate-table packet leaves the table partly written, so
 reload the rate table after any reset that can interrupt one. After
-``rst_n`` rises, ``coef_ready`` rises after the second rising edge at which
+``rst_n`` rises, ``coef_ready`` rises after the third rising edge at which
 ``rst_n`` is seen high, and a beat offered from then on is taken at the
 next edge. The control outputs ``coef_ready``, ``lvl_valid``,
 ``cost_valid``, ``lvl_first``, ``lvl_last`` and ``cost_status`` are known (0

@@ -24,10 +24,10 @@ A TU of 4x4, 8x8, 16x16 or 32x32 coefficients arrives on the coefficient bus,
 four signed 16-bit values a beat. ``coef_ingress`` registers the pins and
 parses packets. ``tu_distributor`` hands each TU to the next of ``LANES``
 lanes in round-robin order. Each lane stores the TU in one half of its
-256x128 buffer macro, runs the trellis over it coefficient group (CG) by CG
-in reverse scan order, writes the chosen levels back over the coefficients,
-and decides the last CG of the TU. ``level_merge`` then streams the levels
-and the TU cost out in arrival order.
+256x128 buffer macro, runs the trellis over it coefficient group (CG) by
+CG, each in reverse scan order, writes the chosen levels back over the
+coefficients, and decides the last CG of the TU. ``level_merge`` then
+streams the levels and the TU cost out in arrival order.
 
 .. list-table:: Units
    :header-rows: 1
@@ -141,8 +141,21 @@ zig-zag order:
    scan position i :  0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15
    raster index    :  0  1  4  8  5  2  3  6  9 12 13 10  7 11 14 15
 
+The CGs of a TU are scanned in the same zig-zag order over the
+``W/4 x W/4`` grid of CGs, as AVS2 codes them ("AVS2—Making Video Coding
+Smarter", IEEE Signal Processing Magazine, March 2015, Standards in a
+Nutshell, section on entropy coding). CGs go by diagonal
+(``cg_row + cg_col``), by rising ``cg_row`` inside an odd diagonal and by
+rising ``cg_col`` inside an even one. ``n(g)`` is the position of CG ``g``
+in that order, and ``g(n)`` the CG at position ``n``. The order starts
+(0,0), (0,1), (1,0), (2,0), (1,1), (0,2), as (``cg_row``, ``cg_col``). For
+4x4 and 8x8 TUs ``n(g) = g``, and for 16x16 TUs the table above maps ``n``
+to ``g`` as it maps ``i`` to the raster index.
+
 The trellis processes CGs from ``g = N - 1`` down to 0, and inside a CG the
 reverse index ``k = 0 .. 15`` steps through scan positions ``i = 15 - k``.
+The buffer is filled and read out in ascending ``g``. Only the group
+decision and the zeroing of the levels follow the zig-zag CG order.
 
 Rates
 ~~~~~
@@ -242,33 +255,34 @@ address ``{half, g[5:0]}``:
 Group decision
 ~~~~~~~~~~~~~~
 
-``group_decision`` reads the ``N`` records of a TU in ascending ``g`` and
-chooses the last coded CG ``G``, or no CG at all (``G = -1``). With
-``F0 = lr(Rflag0)``, ``F1 = lr(Rflag1)`` and the last-CG rate
-``LCG(g) = lr(8 * (2 * floor(log2(g + 1)) + 1))``:
+``group_decision`` reads the ``N`` records of a TU in the zig-zag CG order
+and chooses the last coded CG ``G``, or no CG at all (``G = -1``). ``G``
+is a raster number. With ``F0 = lr(Rflag0)``, ``F1 = lr(Rflag1)`` and the
+last-CG rate ``LCG(n) = lr(8 * (2 * floor(log2(n + 1)) + 1))``:
 
 .. code-block:: text
 
    A = 0, Zsum = 0, G = -1, K = 0
-   for g = 0 .. N-1:
+   for n = 0 .. N-1:
+       g = g(n)
        Zsum = Zsum + Z[g]
-       if C[g] valid and C[g] - Z[g] + LCG(g) + A < K:
-           G = g,  K = C[g] - Z[g] + LCG(g) + A
+       if C[g] valid and C[g] - Z[g] + LCG(n) + A < K:
+           G = g,  K = C[g] - Z[g] + LCG(n) + A
        coded[g] = C[g] valid and C[g] + F1 < Z[g] + F0
        A = A + (coded[g] ? C[g] + F1 - Z[g] : F0)
    TU cost = Zsum + K
 
 ``A`` and ``K`` are signed; 28 bits hold them. The TU cost is the cost of
-the levels sent: the zero cost of every CG after ``G``, the coded cost and
-last-CG rate of ``G``, and for every CG before ``G`` the cheaper of coding
-it with a flag or zeroing it with a flag. It is below ``2^26`` and leaves as
-a 32-bit value.
+the levels sent: the zero cost of every CG after ``G`` in the zig-zag CG
+order, the coded cost and last-CG rate of ``G``, and for every CG before
+``G`` the cheaper of coding it with a flag or zeroing it with a flag. It is
+below ``2^26`` and leaves as a 32-bit value.
 
 ``lvl_last_pos`` is ``16 G + lastpos[G]``, or 0 when ``G = -1``. The output
-writer sends level 0 for every coefficient of a CG ``g`` with ``g > G``, or
-with ``g < G`` and ``coded[g] = 0``. A TU with ``G = -1`` is all zero, which
-the entropy coder reads from ``lvl_last_pos = 0`` with a zero level at
-position 0.
+writer sends level 0 for every coefficient of a CG ``g`` with
+``n(g) > n(G)``, or with ``n(g) < n(G)`` and ``coded[g] = 0``. A TU with
+``G = -1`` is all zero, which the entropy coder reads from
+``lvl_last_pos = 0`` with a zero level at position 0.
 
 Ordering and configuration
 --------------------------
@@ -296,17 +310,25 @@ last-position rates and CG-flag rates are read only between a TU's first
 trellis step and the end of its group decision. Levels and costs already
 decided wait in the lanes and in ``level_merge`` and are not affected.
 
-The drain costs at most one TU time (about 1,200 cycles at 32x32) per
-configuration packet. Configuration is loaded between pictures, so this is
-not a throughput case.
+On a stream of 32x32 TUs, one configuration packet delays the TUs behind it
+by up to about 1,200 cycles at three lanes and 1,180 at four.
+``coef_ready`` stays low behind the header for up to about 1,490 cycles at
+three lanes and 1,140 at four. At three lanes this is longer than the delay,
+because three lanes take fewer coefficients than the bus brings and the
+source would have been held back for part of that time anyway. These are the
+largest figures over every packet kind and placement that ``make drain``
+measures. Configuration is loaded between pictures, so this is not a
+throughput case.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-A malformed packet never stalls the bus for longer than its own padding,
-never shifts the TU order, and increments the malformed count of the status
-word exactly once. ``coef_ingress`` turns every TU into exactly the beat
-count of its ``coef_tu_size`` (4, 16, 64 or 256 beats):
+A malformed TU never stalls the bus for longer than its own padding. A
+malformed configuration packet, an unknown command included, waits for the
+drain like any other. No malformed packet shifts the TU order, and each
+increments the malformed count of the status word exactly once.
+``coef_ingress`` turns every TU into exactly the beat count of its
+``coef_tu_size`` (4, 16, 64 or 256 beats):
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +348,12 @@ count of its ``coef_tu_size`` (4, 16, 64 or 256 beats):
    * - a beat with no packet open and ``coef_first`` low
      - discarded; a run of such beats counts once
    * - an unknown configuration command
-     - consumed up to ``coef_last``
+     - consumed up to ``coef_last``, or up to the next beat with
+       ``coef_first``, which starts the next packet
    * - a configuration packet with too few or too many payload beats
      - entries are written as they arrive; missing ones keep their value and
-       surplus beats are discarded
+       surplus beats are discarded up to ``coef_last``, or up to the next
+       beat with ``coef_first``, which starts the next packet
 
 Padding beats are generated one a cycle while ``coef_ready`` is low, so a
 TU cut short at beat 200 of 256 holds the bus for 56 cycles.
@@ -658,16 +682,17 @@ Final revision
 ~~~~~~~~~~~~~~
 
 The final revision is the frozen RTL with ``eco/third_candidate.patch``
-applied to a copy, synthesized by the base's script and settings. Its layout
-starts from the base's routed database. A query of that database
-(``eco/layout_frame.tcl``) reads the outline, the rows, the macros' places
-and orientations, the taps and the pins. The final floorplan
-(``eco/final_floorplan.tcl``) rebuilds them from the query, fails unless
-rows and taps come out equal to the base's, and copies every pin shape. The
-base's own stages then run from the power grid to GDS under
-``build/final/flow``. ``make final-compare`` compares both routed layouts:
-outline, rows, macros, taps, pin shapes, the order of ``flow/pin_order.txt``
-and the power grid must all be identical.
+applied to a copy, synthesized by the base's script and settings. Both
+revisions are laid out in release 1.1's frame, which ``flow/frame/`` holds
+as files generated from release 1.1's base layout. The floorplan
+(``eco/final_floorplan.tcl``) rebuilds the outline, the rows, the macros'
+places and orientations, the taps and the pins from the frame, fails unless
+rows and taps come out equal to the frame's, and copies every pin shape.
+The other stages then run to GDS under ``build/base_recovered/flow`` and
+``build/final_recovered/flow``. ``make base-recovered-compare`` and
+``final-recovered-compare`` compare each routed layout with the frame:
+outline, rows, macros, taps, pin shapes, the order of
+``flow/pin_order.txt`` and the power grid must all be identical.
 
 .. list-table::
    :header-rows: 1
