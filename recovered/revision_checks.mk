@@ -1,4 +1,4 @@
-# Checks, compare, views and hand-off of the recovered revisions
+# Checks, compare, views and hand-off of the base and final revisions
 
 ifndef REVISIONS
 $(error recovered/revision_checks.mk must be included from the end of recovered/revisions.mk)
@@ -17,16 +17,16 @@ revision_read_make = $(call revision_make,$(1)) -o $(call revision_flow,$(1))/3_
 	-o $(call revision_layout,$(1)).odb
 
 # Own checks, in folders of their own
-# The routed netlist is proved against the fixed-RTL netlist that the
-# revision was laid out from, and against the RTL. The x-propagation check
-# is left out, since it reads only the RTL, which is 1.1's and is covered
-# by the 1.1 configurations' own checks.
+# The routed netlist is proved against the netlist that the revision was
+# laid out from, and against the RTL; the four-state check of the control
+# outputs after reset runs on the revision's RTL.
 REVISION_CHECK_THREADS := 4
 revision_check_make = $(call revision_read_make,$(1)) PNR_THREADS=$(REVISION_CHECK_THREADS) \
 	CHECKS_DIR=$(call revision_dir,$(1))/checks PINS_DIR=$(call revision_dir,$(1))/pins \
+	XPROP_DIR=$(call revision_dir,$(1))/xprop \
 	EQUIV_DIR=$(call revision_dir,$(1))/equiv ROUTED_GOLDEN=$(call revision_synth,$(1))/$(TOP).v \
 	ROUTED_RTL_HINTS=$(call revision_synth,$(1))/run/hints
-REVISION_OWN_CHECKS := vt-share flow-check scan-shift clock-report equiv-routed equiv-routed-rtl spare-clocks \
+REVISION_OWN_CHECKS := xprop vt-share flow-check scan-shift clock-report equiv-routed equiv-routed-rtl spare-clocks \
 	spare-distance pin-order
 
 define revision_check_rules
