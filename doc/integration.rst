@@ -23,9 +23,9 @@ spread over its longer west edge (`Four-lane derivative`_).
    * - RTL
      - ``rtl/`` as frozen
      - ``rtl/`` with ``eco/third_candidate.patch``
-   * - layout, stage ``8_eco``
-     - ``build/flow``
-     - ``build/final/flow``
+   * - layout, stage ``6_final``
+     - ``build/base_recovered/flow``
+     - ``build/final_recovered/flow``
    * - sign-off configuration
      - ``signoff/brocket_rdoq.toml``
      - ``signoff/brocket_rdoq_final.toml``
@@ -39,9 +39,10 @@ spread over its longer west edge (`Four-lane derivative`_).
 Views
 -----
 
-You build the hand-off views with make from each revision's database of the
-last layout stage (``LAYOUT_STAGE``, ``8_eco`` in release 1.1). Every view
-of a revision is written to ``build/views/base`` or ``build/views/final``.
+You build the hand-off views of each revision with make from its routed
+database (stage ``6_final``). The views of the base are written to
+``build/base_recovered/views/base_recovered`` and those of the final
+revision to ``build/final_recovered/views/final_recovered``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ of a revision is written to ``build/views/base`` or ``build/views/final``.
 
 Each timing model is written in a session with one corner loaded, because
 with several corners loaded the fast model takes the slow clock-to-output
-and hides hold misses at the top. ``make check-views`` fails on a model
+and hides hold misses at the top. The view check fails on a model
 whose delays are not ordered so (``runs/015_view_corner_order.rst``: on the
 release views, every delay table of FF is below TT's by 0.74 ps or more, and
 every one of TT below SS's by 1.74 ps or more). The models are written with ``scan_en``
@@ -91,33 +92,36 @@ the abstract are the grid's edge shapes on M1, M2, M5, M6, M8 and M9.
 
    * - command
      - result
-   * - ``make views``
-     - the views of both revisions (``make views-base`` or ``make
-       views-final`` for one)
-   * - ``make check-views``
-     - checks that the LEF, every Liberty model, the netlist and the DEF of
-       each revision have the same pins, directions, shapes and layers, that
-       every delay arc reads less at FF than at TT and less at TT than at
-       SS, and that both abstracts have identical pins
-   * - ``make wrapper-timing``
-     - times each corner's model in a one-instance wrapper in both modes,
-       compares every port check with the flat layout, and fails on a
-       negative port slack or on a check that reads more slack than the
-       flat layout
-   * - ``make final-compare``
-     - compares both routed layouts: outline, rows, macros, taps, pin shapes,
-       pin order and power grid must be identical
-   * - ``make handoff``
-     - gathers both routed databases (DEF and database), their views,
-       sign-off configurations and last sign-off reports, the pin-order file,
-       a manifest and ``SHA256SUMS`` into ``build/handoff``
+   * - ``make base-recovered-views``, ``make final-recovered-views``
+     - writes the views of one revision, then checks that its LEF, every
+       Liberty model, the netlist and the DEF have the same pins,
+       directions, shapes and layers and that every delay arc reads less at
+       FF than at TT and less at TT than at SS, times each corner's model
+       in a one-instance wrapper in both modes against the flat layout, and
+       fails on a negative port slack or on a check that reads more slack
+       than the flat layout, then times the models again over a drive and
+       load range (`Estimates and timing caveats`_)
+   * - ``make base-recovered-views-fault``,
+       ``make final-recovered-views-fault``
+     - checks that each view check fails on a faulty view
+   * - ``make base-recovered-compare``, ``make final-recovered-compare``
+     - compares one routed layout with release 1.1's frame: outline, rows,
+       macros, taps, pin shapes, pin order and power grid must be identical
+   * - ``make base-recovered-handoff``, ``make final-recovered-handoff``
+     - gathers one revision's routed database (DEF and database), its
+       synthesized netlist, the list of RTL files that synthesis read, its
+       views, sign-off configuration and last sign-off report, the
+       pin-order file, a manifest and ``SHA256SUMS`` into
+       ``build/base_recovered/handoff`` or ``build/final_recovered/handoff``
 
-``make handoff`` stops when a report is not of a whole sign-off run, when it
-judged another DEF than the one handed over, or when the two outlines
-differ. The manifest gives the design, the lane count (3), the outline, the
-commit and the sign-off verdict of each revision. You can limit the views,
-check, wrapper and hand-off targets to one revision with
-``VIEWS_REVISIONS=base`` or ``VIEWS_REVISIONS=final``.
+A hand-off package holds 21 files. The target stops when the report is
+missing or not of a whole sign-off run, when it judged another DEF than the
+one handed over, or when the DEF handed over is release 1.1's. The
+manifest gives the design, the lane count (3), the outline, the commit, the
+sign-off verdict and the line ``layout    placement, clock tree, repair and
+routing rebuilt in the frame of release 1.1``. Plain ``make views`` and
+``make handoff`` name no revision, so they fail and list the view targets
+of every configuration.
 
 Outline and pins
 ----------------
@@ -170,18 +174,51 @@ of coefficient position 0, position 1, position 2 and position 3 in turn,
 so the pins of one position of all three buses lie together. The cost bus
 has no positions and lists ``cost_data`` from bit 0. The order is kept in
 ``flow/pin_order.txt``, which the floorplan reads and the hand-off copies.
-It is identical in both revisions, as ``make final-compare`` showed on the
-two routed layouts (220 pins of each in that order, with identical shapes
-and layers).
+It is identical in both revisions, as ``make base-recovered-compare`` and
+``final-recovered-compare`` check against release 1.1's frame (220 pins of
+each in that order, with identical shapes and layers).
 
 Lanes and bus load
 ------------------
 
 The block has three lanes. The distributor hands TU ``t`` to lane
 ``t mod 3``, and waits for that lane when both halves of its buffer hold a
-TU. A lane takes one coefficient a cycle, and the testbench's workload run
-on 32x32 TUs measured 1.000 coefficients per cycle per lane, against a
-target of 0.9.
+TU. A lane takes at most one coefficient a cycle. The target of 0.9
+coefficients per cycle per lane is for 32x32 TUs, on which the testbench's
+workload run measured 1.000.
+
+Smaller TUs give less. A TU holds its half of the buffer from its first
+beat until its last level beat has left, and on 4x4 and 8x8 TUs that time
+is longer than two passes of the trellis, so the two halves and not the
+trellis set the rate. ``make throughput`` measured the rate of each TU size
+on the RTL of commit ``91af70b``, with back-to-back TUs of one size, the
+source always valid and both sinks always ready, over the middle three
+quarters of each run:
+
+.. list-table:: Coefficients per cycle per lane (``make throughput``)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - TU size
+     - three lanes
+     - four lanes (`Four-lane derivative`_)
+   * - 4x4
+     - 0.416
+     - 0.416
+   * - 8x8
+     - 0.805
+     - 0.815
+   * - 16x16
+     - 1.000
+     - 0.931
+   * - 32x32
+     - 1.000
+     - 0.920
+
+At four lanes the fill of a 16x16 or 32x32 TU loses cycles to the
+trellis's accesses to the buffer port (about 22 of a 32x32 fill): the fill
+staging absorbs them only while the coefficient bus has slack, and at four
+lanes it has none.
 
 The coefficient bus brings four coefficients a beat, at most one beat a
 cycle. Three lanes at full rate take three coefficients a cycle, so on a
@@ -190,10 +227,10 @@ cycle and the lanes, not the bus, set the rate. A 32x32 TU is 256 beats on
 the bus and 1,024 cycles in its lane, so the bus fills a free buffer half in
 a quarter of the lane's time, and ``coef_ready`` falls while the next lane
 in turn has no free half. The level bus carries the same number of beats,
-0.75 a cycle on average, and the beats of one TU leave on consecutive cycles
-while ``lvl_ready`` is high. The 1.0 layouts can leave one idle cycle before
-beat 2 of a 4x4 TU, which the metal-only change of release 1.1 removes
-(`Spare cells`_). The cost bus carries one word per TU and the status
+0.75 a cycle on average, and inside a TU ``lvl_valid`` is low only in a
+cycle in which ``lvl_ready`` is low. The 1.0 layouts can leave one idle
+cycle before beat 2 of a 4x4 TU, which the metal-only change of release 1.1
+removes (`Spare cells`_). The cost bus carries one word per TU and the status
 words, about one word every 341 cycles on 32x32 TUs.
 
 .. list-table::
@@ -317,7 +354,7 @@ one functional period (1,111 ps), with no hold check.
      - the second after ``rst_n`` is seen low (the third if it fell inside
        a setup window)
    * - ``coef_ready`` high again
-     - after the second edge at which ``rst_n`` is seen high
+     - after the third edge at which ``rst_n`` is seen high
    * - first beat taken
      - the next edge after ``coef_ready`` rises
 
@@ -340,7 +377,9 @@ mux-D scan flop, in 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
 clock gate, so every flop is clocked in shift. Hold ``scan_en`` low in
 functional operation. Shift at 100 MHz at most, with ``scan_in`` and
 ``scan_en`` arriving up to 4,000 ps after the clock and ``scan_out`` sampled
-up to 4,000 ps before the next edge.
+up to 4,000 ps before the next edge. A scan shift leaves every register and
+SRAM, the rate table included, unknown. Reset the block and load every
+table before functional use.
 
 The scan flop has only an inverting output, so a chain inverts at every
 flop. A chain of odd length hands ``scan_out`` the complement of the bit that
@@ -421,22 +460,20 @@ the same chip wiring and constraints serve both. The levels and costs differ
 from the base only where the third candidate wins, which needs ``lambda``
 near 65,535 or a rounded-down level clamped at 4,095.
 
-The final layout is built from a query of the base's routed database. It
-keeps the outline, the rows, the macros' places and orientations, the taps,
-the pin shapes and layers, the pin order and the power grid, and ``make
-final-compare`` found every one of them identical on the two routed layouts
-(1,814 rows, 9 macros, 5,245 taps, 220 pins).
+Both revisions are laid out in release 1.1's frame (``flow/frame/``), so
+they share the outline, the rows, the macros' places and orientations, the
+taps, the pin shapes and layers, the pin order and the power grid. ``make
+base-recovered-compare`` and ``final-recovered-compare`` compare each
+routed layout with that frame (1,814 rows, 9 macros, 5,245 taps, 220
+pins).
 
 Recovered base and final revisions
 ----------------------------------
 
-The recovered revisions (configurations ``brocket_rdoq-recovered`` and
-``brocket_rdoq-final-recovered``) are the databases to hand off. Each is
-its 1.1 revision's fixed-RTL netlist placed and routed again in release
-1.1's frame, with the recovered derivative's clock tree and repairs. The
-outline, rows, macros, taps, pins, pin order, grid, M9 power pins and bump
-feed points are 1.1's, and ``make base-recovered-compare`` and
-``final-recovered-compare`` show them equal to each 1.1 layout. The ports,
+Both revisions (configurations ``brocket_rdoq`` and ``brocket_rdoq-final``)
+are laid out from their RTL in that frame by the recipe of
+``recovered/revisions.mk``, with the recovered derivative's clock tree and
+repairs. Their M9 power pins and bump feed points are 1.1's as well. The ports,
 modes, budgets and reset are those above, so the chip's wiring and
 constraints stay as they are. What changes is the clock, the power and the
 views.
@@ -515,9 +552,8 @@ to 36 ps after.
      - 2.75%
      - 2.76%
 
-``make base-recovered-views`` and ``final-recovered-views`` write each
-revision's views with the rules, constraints and drive and load range of
-1.1's, under ``base_recovered`` and ``final_recovered``. The margin step
+The views of both revisions are built with the rules, constraints and
+drive and load range of 1.1's views. The margin step
 takes the constraints' early derate, as the recovered derivative's does, and
 every port check of the delivered models lies at least 2.00 ps below flat
 at the four corners of the range. ``make base-recovered-views-fault`` and
@@ -527,24 +563,16 @@ with ``HB1xp67_ASAP7_75t_R`` drivers into 16 fF, the models read up to
 revision's. ``rst_n`` has no hold check in these views either, for the
 reason given under `Recovered layout`_.
 
-``make base-recovered-handoff`` and ``final-recovered-handoff`` gather the
-packages into ``build/base_recovered/handoff`` and
-``build/final_recovered/handoff`` once each whole sign-off run's report
-exists: 21 files each, with the fixed-RTL netlist, the RTL list that
-synthesis read and a manifest line ``layout    placement, clock tree,
-repair and routing rebuilt in the frame of release 1.1``. The target fails
-when the DEF handed off is release 1.1's.
-
 1 GHz grade
 -----------
 
 The 1 GHz grade is the base revision with the level-bus pause fixed
 (``rtl/``), built for a 1.000 ns clock as the configuration
 ``signoff/brocket_rdoq_1ghz.toml``. It drops into the base's slot: the
-outline, the rows, the macros, the taps, the pin shapes and layers, the pin
-order, the M9 supply pins and every grid line on M8 and M9 are those of
-the released base, and ``make grade-compare`` found them equal line for
-line. Its function is the base's, with three lanes; the final revision's
+outline, the rows, the macros, the taps, the pin shapes and layers and the
+pin order are release 1.1's, and the M9 supply pins and every grid line on
+M8 and M9 are the base revision's, as ``make grade-compare`` checks line
+for line. Its function is the base's, with three lanes; the final revision's
 third candidate is not part of the grade. What differs for you:
 
 .. list-table::
@@ -577,7 +605,7 @@ third candidate is not part of the grade. What differs for you:
      - 64 of 66 clock leaves behind a lane clock gate
      - all 98 clocked from ungated leaves
    * - views
-     - ``build/views/base``
+     - ``build/base_recovered/views/base_recovered``
      - ``build/grade/views/grade`` (``make grade-views``)
 
 The drop is measured with the same bump feed points as the base's, and the
@@ -756,10 +784,9 @@ Rebuilding
 The derivative's RTL is a generated copy of ``rtl/`` under
 ``build/four_lane/rtl`` whose top has ``LANES = 4`` as default, since
 sign-off reads the top with its defaults. ``make four-lane-layout`` builds
-the copy, synthesis and the layout, and ``make released-four-lane-check``
-compares the copy, both netlists and the DEF with the release 1.3 hashes in
-``runs/release_1_3.sha256``. ``make released-gds-check`` compares the GDS
-with its shape digest. The flow runs at eight threads (``FOUR_THREADS``),
+the copy, synthesis and the layout, and sign-off's frozen check holds the
+outline, pins and pin order to release 1.3's
+(``flow/frame/release_1_3_four_lane.def``). The flow runs at eight threads (``FOUR_THREADS``),
 and the layout repeats exactly only at that count.
 
 Recovered layout
@@ -848,8 +875,7 @@ equals 1.3's.
 ``four/``, once the whole sign-off run's report exists. The manifest adds
 the line ``layout    clock tree, repair and routing rebuilt on the
 placement of release 1.3``, and the target fails when the DEF handed off is
-release 1.3's. ``make released-recovered-check`` compares the rebuilt
-netlists and DEF with ``runs/release_1_4.sha256``.
+release 1.3's.
 
 The recovered views carry the same ``rst_n`` constraints as 1.3's.
 
@@ -879,12 +905,10 @@ edges of ``clk``, as `Reset`_ says.
 Spare cells
 -----------
 
-Both layouts carry 49 groups of spare cells, added after the routed stage
-``6_final`` by the stage ``7_spares``, so that a later logic change can be
-made in metal alone. The stage ``8_eco`` makes such a change and is the
-layout that sign-off judges and the views are written from. In release 1.1
-it holds the fix of the level-bus pause (design review LF-3). The plan and
-the reason for the mix are in :doc:`specification`.
+Both layouts carry 49 groups of spare cells, placed after the design cells
+and ahead of the clock tree, so that a later logic change can be made in
+metal alone. The plan and the reason for the mix are in
+:doc:`specification`.
 
 Each group holds 17 spares, all LVT: three ``NAND2x1``, three ``NOR2x1``,
 three ``INVx1``, one each of ``AND2x2``, ``AO21x1``, ``OA21x2`` and
@@ -942,31 +966,34 @@ south-west corner. Group ``N`` stands in column ``N mod 7`` and row
 
 The cells of a group fill the free sites nearest its grid point, so beside
 the macros a group's centre lies up to 10.4 um away from it. The centre of
-every group is given in ``build/flow/reports/7_spares_groups.txt``, and in
-``build/final/flow/reports/`` for the final revision. No design cell lies
-farther than 20.7 um from a group centre (19.6 um in the final), against a
-limit of 30 um.
+every group is given in ``reports/3_place_spare_groups.txt`` of each
+revision's layout folder. No design cell lies farther than 20.7 um from a
+group centre (19.6 um in the final), against a limit of 30 um.
 
 The cells of group ``N`` are named ``spare_gN_<master>_<i>``, for example
 ``spare_g22_NOR2x1_0``. Every data input of a group is tied low through the
 group's own ``TIELOx1``, ``spare_gN_tie``, on the net ``spare_gN_tie_lo``,
-and every output is open. The ``CLK`` pin of a spare flop is on the leaf net
-of the clock tree whose driver is nearest, and the leaves that clock spare
-flops are listed in ``reports/7_spares_clock_nets.txt`` of the same
-folders. Every spare, tie
-cell and tie net is dont_touch, and every spare is placed FIRM. The spare
-flops are in no scan chain.
+and every output is open. The ``CLK`` pin of every spare flop is joined to
+``clk`` before the clock tree is built, so the tree clocks it from the
+ungated clock (``make base-recovered-check-spare-clocks`` traces it). Every
+spare, tie cell and tie net is dont_touch, and every spare is placed FIRM.
+The spare flops are in no scan chain.
 
 Making a change
 ~~~~~~~~~~~~~~~
 
-A change of spare cells takes two files. The finder reads the netlist and
-DEF of ``7_spares`` and writes the edits, which name the spare cells and the
-nets of each place of change (``scripts/eco_level_pause.py`` writes
-``build/flow/8_eco_edits.tcl``). It is called with ``--netlist``, ``--def``,
-``--lib-dir`` and ``--out``. The recipe defines the procedure that the edits
-call and makes the connections (``eco/level_pause_eco.tcl``). It uses the
-commands of ``flow/metal_eco.tcl``:
+The layouts carry no metal-only change, and the build has no stage that
+makes one. Release 1.1's change of the level-bus pause (design review LF-3),
+stage ``8_eco`` on the spare-cell stage ``7_spares``, runs at commit
+``2efe8b1``, and its files stay in the tree as the pattern for a change.
+
+A change of spare cells takes two files. The finder reads the routed
+netlist and DEF and writes the edits, which name the spare cells and the
+nets of each place of change (``scripts/eco_level_pause.py``). It is called
+with ``--netlist``, ``--def``, ``--lib-dir`` and ``--out``. The recipe
+defines the procedure that the edits call and makes the connections
+(``eco/level_pause_eco.tcl``). It uses the commands of
+``flow/metal_eco.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -989,31 +1016,16 @@ commands of ``flow/metal_eco.tcl``:
 
 Take each spare you use off its group's tie net with ``eco_disconnect``
 before you connect it, and clear its dont_touch while you do so, as the
-level-pause recipe does. The stage runs the recipe and the edits on
-``7_spares``, routes again only the nets that these commands touched, and
-lists them in ``reports/8_eco_nets.txt``. It records the master, place,
-orientation and placement status of every instance, fill included, and
-fails if any of them has changed. ``make layout-compare`` then checks both
-stages against the ones they start from, and fails on more than 100 changed
-nets.
+level-pause recipe does. ``flow/metal_eco.tcl`` runs the recipe and the
+edits named in ``ECO_RECIPE`` and ``ECO_EDITS``, routes again only the nets
+that these commands touched, and lists them in
+``reports/<ECO_STAGE>_nets.txt``. It records the master, place, orientation
+and placement status of every instance, fill included, and fails if any of
+them has changed. An equivalence proof against a netlist without spares
+shows the 98 spare flops as unpaired registers.
 
-Name your files in ``ECO_FINDER`` and ``ECO_RECIPE`` and run ``make gds``
-for the base and ``make final-layout`` for the final revision. The stage
-takes one finder and one recipe, and it starts again from ``7_spares``, so a
-later change must also make the level-pause change. That change takes 8
-spares in each lane, of group 22 in lane 0, 24 in lane 1 and 26 in lane 2 (7
-in lane 0 of the final, where the second inverter is not needed). The edits
-file lists them, and a later change must leave them alone. An equivalence
-proof against a netlist without spares shows the 98 spare flops as unpaired
-registers.
-
-Note that a spare flop that you use keeps the clock leaf it was given,
-unless your change moves its ``CLK`` pin to another leaf by metal. Most of
-these leaves lie behind a clock gate (64 of the 66 in the base and 63 of the
-64 in the final), so the flop is clocked only while that gate is open.
-Check the leaf's gate before you use the flop, and move its clock pin to a
-leaf of the same enable as the logic it joins. A used spare flop is also
-not scanned.
+A spare flop that you use runs on the ungated clock, not behind the clock
+gate of the logic it joins, and it is not scanned.
 
 Estimates and timing caveats
 ----------------------------
@@ -1035,15 +1047,15 @@ way at the chip.
 
 Even timed this way, the model that the router writes reads more slack than
 the flat layout on many port checks. It is kept as the raw view in
-``build/views/<revision>/raw``, and the delivered models are margined.
-``make views`` times every port check of the raw model and of the flat
-layout in the wrapper, at every corner in func, in shift and with
+``raw/`` of the revision's views folder, and the delivered models are
+margined. The views target times every port check of the raw model and of
+the flat layout in the wrapper, at every corner in func, in shift and with
 ``scan_en`` free, and ``scripts/liberty_margin.py`` moves each arc that read
 optimistic until its check lies 2 ps on the pessimistic side
 (``VIEWS_LIBERTY_MARGIN``). The setup and hold arcs of inputs and the late
 and early clock-to-output arcs of outputs are moved, each by the largest gap
 over the modes, and the moved arcs are listed in
-``build/views/<revision>/wrapper/shifts_<corner>.txt``.
+``wrapper/shifts_<corner>.txt`` of the same folder.
 
 .. list-table:: Port slack of the model minus the flat layout, closest port (ps)
    :header-rows: 1
@@ -1094,7 +1106,7 @@ and 2.0 to 5.8 ps in the final, and the raw models read the ``rst_n`` bound
 223.6 and 219.1 ps above it.
 
 The margin of the 1.1 views is set at the driver and load of the
-constraints (``BUFx2_ASAP7_75t_L`` and 4 fF). ``make wrapper-range`` times
+constraints (``BUFx2_ASAP7_75t_L`` and 4 fF). The views target times
 them again at the corners of a drive and load range, with one driver on
 every input and one load on every output. They stay at or below flat
 timing on every port check from ``BUFx2_ASAP7_75t_R`` to
