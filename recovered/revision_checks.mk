@@ -43,7 +43,7 @@ $(1)-recovered-checks:
 	done; \
 	$$(MAKE) --no-print-directory $(1)-recovered-compare || failed="$$$$failed $(1)-recovered-compare"; \
 	if [ -n "$$$$failed" ]; then echo "$(1)-recovered-checks: failed:$$$$failed"; exit 1; fi; \
-	echo "$(1)-recovered-checks: every own check passed on the recovered $(1) layout"
+	echo "$(1)-recovered-checks: every own check passed on the $(1) revision's layout"
 
 endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_check_rules,$(revision))))
