@@ -185,9 +185,10 @@ found it and what covers it now.
        ``test=reset,seed=5``.
      - low
      - The RTL holds a TU's first beat while its last word is in the first
-       tag stage (``eco/level_pause_fix.patch``). Both layouts carry the
-       fix as a metal-only change of spare cells (stage ``8_eco``).
-       Closed in release 1.1.
+       tag stage (``eco/level_pause_fix.patch``), so every layout built
+       from ``rtl/`` carries the fix. Release 1.1's layouts carried it as a
+       metal-only change of spare cells (stage ``8_eco``, at commit
+       ``2efe8b1``). Closed in release 1.1.
      - Every run fails on any idle cycle inside a TU with ``lvl_ready``
        high; ``test=short_phases,seed=11`` fails on the 1.0 RTL with five
        pauses in each lane and passes on the fix. The ECO'd netlists are
@@ -811,8 +812,10 @@ from ``runs/024_released_layouts_measured.rst``,
      - medium
      - Traced step by step: only the recovered tree (85 s) was new work,
        and the rest followed the machine's load. CI now runs four groups
-       side by side, with the new configurations' locks and the schedule
-       report's fault; their layouts run only in ``make signoff``.
+       side by side, with every configuration's lock and the schedule
+       report's fault. Of the layouts it places the base revision and the
+       derivative and builds the recovered derivative's clock tree, and
+       the rest runs only in ``make signoff``.
      - CI in a fresh clone: 474 s on an idle machine, 960 s beside a
        whole sign-off run (run 026).
 

@@ -29,12 +29,12 @@ spread over its longer west edge (`Four-lane derivative`_).
    * - sign-off configuration
      - ``signoff/brocket_rdoq.toml``
      - ``signoff/brocket_rdoq_final.toml``
-   * - synthesized cells
-     - 56,893
-     - 58,537
-   * - scan flops
-     - 17,429
-     - 17,588
+   * - synthesized cells (run 028)
+     - 57,223
+     - 58,658
+   * - scan flops (run 028)
+     - 17,477
+     - 17,636
 
 Views
 -----
@@ -228,10 +228,8 @@ the bus and 1,024 cycles in its lane, so the bus fills a free buffer half in
 a quarter of the lane's time, and ``coef_ready`` falls while the next lane
 in turn has no free half. The level bus carries the same number of beats,
 0.75 a cycle on average, and inside a TU ``lvl_valid`` is low only in a
-cycle in which ``lvl_ready`` is low. The 1.0 layouts can leave one idle
-cycle before beat 2 of a 4x4 TU, which the metal-only change of release 1.1
-removes (`Spare cells`_). The cost bus carries one word per TU and the status
-words, about one word every 341 cycles on 32x32 TUs.
+cycle in which ``lvl_ready`` is low. The cost bus carries one word per TU
+and the status words, about one word every 341 cycles on 32x32 TUs.
 
 .. list-table::
    :header-rows: 1
@@ -263,48 +261,45 @@ from the mean clock arrival at the block's registers, measured from the
 tree so that ``clk`` reaches the block's pin earlier than the neighbours'
 registers by that mean arrival at each corner.
 
-The base figures in this guide come from the base layout's sign-off run of
-``runs/009_acs_loop_and_port_buffers.rst``, and the final figures from the
-final layout's sign-off run of ``runs/010_final_signoff.rst``.
+The layout figures of both revisions in this guide come from their whole
+sign-off runs and own checks in run 028.
 
-.. list-table:: Clock at the registers, from the ``clk`` pin
+.. list-table:: Clock at the registers, from the ``clk`` pin (run 028)
    :header-rows: 1
    :widths: 50 25 25
 
    * - figure
-     - base, run 009
-     - final, run 010
-   * - mean arrival, SS
-     - 264.1 ps
-     - 262.1 ps
-   * - mean arrival, TT
-     - 193.3 ps
-     - 192.0 ps
-   * - mean arrival, FF
-     - 153.8 ps
-     - 152.8 ps
-   * - insertion delay as reported (SS)
-     - 264.1 ps
-     - 262.1 ps
-   * - insertion range, SS (clock report, run 010)
-     - 230 to 323 ps
-     - 228 to 322 ps
-   * - insertion range, TT (clock report, run 010)
-     - 167 to 235 ps
-     - 166 to 234 ps
-   * - insertion range, FF (clock report, run 010)
-     - 131 to 186 ps
-     - 130 to 186 ps
-   * - skew across the registers
-     - 24.4 ps
-     - 24.4 ps
-   * - port registers off the mean, worst corner
-     - 11.9 ps
-     - 13.7 ps
+     - base
+     - final
+   * - mean arrival, SS (sign-off)
+     - 271.5 ps
+     - 267.3 ps
+   * - mean arrival, TT (sign-off)
+     - 198.0 ps
+     - 194.5 ps
+   * - mean arrival, FF (sign-off)
+     - 157.0 ps
+     - 154.1 ps
+   * - insertion range over the registers and SRAMs, SS (clock report)
+     - 196 to 314 ps
+     - 193 to 316 ps
+   * - insertion range over the registers and SRAMs, TT (clock report)
+     - 143 to 229 ps
+     - 141 to 230 ps
+   * - insertion range over the registers and SRAMs, FF (clock report)
+     - 113 to 181 ps
+     - 111 to 183 ps
+   * - skew across the registers (sign-off)
+     - 49.0 ps
+     - 50.1 ps
+   * - port registers off the mean, worst corner (sign-off)
+     - 25.9 ps
+     - 28.0 ps
 
-The two revisions differ by 2.0 ps at most, far less than the 55.6 ps that
-sign-off allows the port registers, so one balance of the chip's tree
-serves both.
+The mean arrivals of the two revisions differ by 4.2 ps at most, far less
+than the 55.6 ps that sign-off allows the port registers, so one balance of
+the chip's tree serves both. The lower end of each insertion range is the
+SRAM clock pins, which the tree reaches before their port registers.
 
 .. list-table:: Port budgets outside the block, from the mean clock arrival
    :header-rows: 1
@@ -393,16 +388,16 @@ entered ``scan_in``, and a chain of even length hands it the bit itself.
      - not inverting (even length)
      - inverting (odd length)
    * - base
-     - chains 3, 6, 9, 12 and 15, 1,090 flops
-     - every other chain, 1,089 flops
+     - every chain but 3, 6, 9, 12 and 15, 1,092 flops
+     - chains 3, 6, 9, 12 and 15, 1,093 flops
    * - final
-     - chains 3, 7, 11 and 15, 1,100 flops
-     - every other chain, 1,099 flops
+     - every chain but 3, 7, 11 and 15, 1,102 flops
+     - chains 3, 7, 11 and 15, 1,103 flops
 
 The flow cuts the scan flops into 16 bands of equal count from west to
 east, so the lengths follow from the flop count. The scan shift simulation
 of ``make signoff`` shifted every chain of both layouts with these lengths
-and polarities (``runs/010_final_signoff.rst``).
+and polarities (run 028).
 
 Power
 -----
@@ -422,27 +417,27 @@ bumps, the package and any chip grid above M9 adds to the block's own, so
 the chip must either hold its part to what the block leaves or allot the
 block less.
 
-.. list-table:: Power and static drop, workload run at TT, functional mode
+.. list-table:: Power and static drop, workload run at TT, functional mode (run 028)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - base, run 009
-     - final, run 010
+     - base
+     - final
    * - power
-     - 67.9 mW
-     - 68.6 mW
+     - 66.9 mW
+     - 67.8 mW
    * - of which the macros
      - 42.6 mW
      - 42.6 mW
    * - worst drop, ``VDD``
-     - 2.51% (17.6 mV)
-     - 2.54% (17.8 mV)
+     - 2.52% (17.7 mV)
+     - 2.53% (17.7 mV)
    * - worst drop, ``VSS``
-     - 2.75% (19.3 mV)
+     - 2.76% (19.3 mV)
      - 2.76% (19.3 mV)
    * - left of 3% for the chip above the bumps
-     - 0.25% (1.7 mV)
+     - 0.24% (1.7 mV)
      - 0.24% (1.7 mV)
 
 The final's workload run has the third candidate enabled. In both revisions
@@ -467,101 +462,76 @@ base-recovered-compare`` and ``final-recovered-compare`` compare each
 routed layout with that frame (1,814 rows, 9 macros, 5,245 taps, 220
 pins).
 
-Recovered base and final revisions
-----------------------------------
+Layouts of both revisions
+-------------------------
 
 Both revisions (configurations ``brocket_rdoq`` and ``brocket_rdoq-final``)
 are laid out from their RTL in that frame by the recipe of
 ``recovered/revisions.mk``, with the recovered derivative's clock tree and
-repairs. Their M9 power pins and bump feed points are 1.1's as well. The ports,
-modes, budgets and reset are those above, so the chip's wiring and
-constraints stay as they are. What changes is the clock, the power and the
-views.
+repairs. Their M9 power pins and bump feed points are 1.1's as well.
 
 The chip balances one tree for whichever revision it carries, so both
-recovered revisions were built with the same tree settings and checked for
-the same mean clock arrival at their port registers, the registers that
-the block's data ports reach without another register between. ``make
+revisions are built with the same tree settings and checked for the same
+mean clock arrival at their port registers, the registers that the block's
+data ports reach without another register between. ``make
 revisions-balance`` compares the own clock reports of both layouts and
 fails when they part by more than 5 ps at any corner.
 
-.. list-table:: Mean clock arrival from the ``clk`` pin, func mode (clock report)
+.. list-table:: Mean clock arrival from the ``clk`` pin, func mode (clock report, run 028)
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 50 25 25
 
    * - registers
-     - base 1.1
-     - final 1.1
-     - recovered base
-     - recovered final
+     - base
+     - final
    * - port registers, SS
-     - 261.2 ps
-     - 264.3 ps
-     - 256.7 ps
-     - 253.5 ps
+     - 256.8 ps
+     - 252.0 ps
    * - port registers, TT
-     - 196.1 ps
-     - 198.7 ps
-     - 187.8 ps
-     - 187.6 ps
+     - 189.4 ps
+     - 185.8 ps
    * - port registers, FF
-     - 159.3 ps
-     - 161.8 ps
-     - 149.1 ps
-     - 150.2 ps
+     - 151.2 ps
+     - 148.8 ps
    * - all registers, SS
-     - 263.2 ps
-     - 262.5 ps
-     - 271.1 ps
-     - 266.1 ps
+     - 270.1 ps
+     - 267.2 ps
 
-The recovered pair's port registers lie 3.2, 0.2 and 1.1 ps
-apart at SS, TT and FF (1.1's pair: 3.1, 2.6 and 2.5 ps by the same
-report). Against 1.1, the recovered revisions clock their port registers
-4 to 12 ps earlier, so a chip tree balanced for 1.1 sees the block's
-outputs that much earlier and its inputs captured that much earlier: give
-the neighbouring blocks' hold that margin, or balance the chip's tree for
-the recovered pair. The mean over all registers, from which sign-off counts
-the port budgets, moved the other way, later by 7.9 ps on the base and 3.7 ps on the final at SS, and sign-off's budgets follow it.
+The port registers of the two revisions lie 4.75, 3.52 and 2.48 ps apart at
+SS, TT and FF. Sign-off counts the port budgets from the mean over all
+registers (`Clock and port budgets`_).
 
 Every SRAM is clocked below its lane's gate through a BUFx4f of its own,
-before its port registers: by 25 to 52 ps at SS and 19 to 35 ps at FF on
-the recovered base (26 to 57 ps and 21 to 36 ps on the final), where 1.1 clocked them 11
-to 36 ps after.
+before its port registers: by 29 to 54 ps at SS and 21 to 36 ps at FF on
+the base, and by 30 to 52 ps and 22 to 33 ps on the final (``make
+base-recovered-measure`` and ``final-recovered-measure``, run 028).
 
-.. list-table:: Power of the recovered revisions, workload run at TT, functional mode
+.. list-table:: Power of both revisions, workload run at TT, functional mode (run 028)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - recovered base
-     - recovered final
-   * - power (1.1)
-     - 66.99 mW (68.00)
-     - 67.78 mW (68.69)
-   * - clock tree buffers (1.1)
-     - 5.97 mW (6.70)
-     - 6.24 mW (6.76)
-   * - hold cells (1.1)
-     - 0.04 mW (0.44)
-     - 0.04 mW (0.48)
-   * - flops, of them the 98 spare flops
-     - 10.88 mW, 0.11 mW
-     - 11.15 mW, 0.11 mW
-   * - worst drop
-     - 2.75%
-     - 2.76%
+     - base
+     - final
+   * - power
+     - 66.94 mW
+     - 67.82 mW
+   * - clock tree buffers
+     - 5.87 mW
+     - 6.22 mW
+   * - hold cells
+     - 1,490 cells, 0.04 mW
+     - 1,467 cells, 0.04 mW
+   * - flops, the 98 spare flops among them
+     - 10.92 mW
+     - 11.16 mW
 
-The views of both revisions are built with the rules, constraints and
-drive and load range of 1.1's views. The margin step
-takes the constraints' early derate, as the recovered derivative's does, and
-every port check of the delivered models lies at least 2.00 ps below flat
-at the four corners of the range. ``make base-recovered-views-fault`` and
-``final-recovered-views-fault`` see the six faults, and outside the range,
-with ``HB1xp67_ASAP7_75t_R`` drivers into 16 fF, the models read up to
-4.6 ps (base) and 4.9 ps (final) optimistic. Each LEF equals its 1.1
-revision's. ``rst_n`` has no hold check in these views either, for the
-reason given under `Recovered layout`_.
+The views of both revisions are built by ``make base-recovered-views`` and
+``final-recovered-views``. The margin step takes the constraints' early
+derate, as the recovered derivative's does, and counts the corners of a
+drive and load range (`Estimates and timing caveats`_). ``rst_n`` has no
+hold check in these views either, for the reason given under `Recovered
+layout`_.
 
 1 GHz grade
 -----------
@@ -580,7 +550,7 @@ third candidate is not part of the grade. What differs for you:
    :widths: 30 35 35
 
    * - item
-     - base (1.1)
+     - base
      - 1 GHz grade
    * - functional clock
      - 1.111 ns
@@ -590,27 +560,24 @@ third candidate is not part of the grade. What differs for you:
      - 560 ps (coefficient and level), 390 ps (cost); the outside keeps
        440 and 610 ps as before
    * - mean clock arrival at the registers, SS
-     - 264.1 ps
-     - 265.1 ps, skew 26 ps
+     - 271.5 ps, skew 49.0 ps
+     - 265.4 ps, skew 19.4 ps
    * - workload power at TT
-     - 68.0 mW
-     - 75.9 mW, of which 47.2 mW in the macros
+     - 66.9 mW
+     - 76.1 mW, of which 47.2 mW in the macros
    * - worst static drop
-     - 2.75% (19.3 mV, ``VSS``)
-     - 2.46% (17.2 mV, ``VDD``), ``VSS`` 1.65% (11.6 mV)
+     - 2.76% (19.3 mV, ``VSS``)
+     - 2.45% (17.2 mV, ``VDD``), ``VSS`` 1.65% (11.5 mV)
    * - grid below M8
      - M7 straps every 21.6 um, M5 every 2.7 um over the macros
      - M7 straps every 10.8 um, M5 every 1.35 um over the macros
-   * - spare flops
-     - 64 of 66 clock leaves behind a lane clock gate
-     - all 98 clocked from ungated leaves
    * - views
      - ``build/base_recovered/views/base_recovered``
      - ``build/grade/views/grade`` (``make grade-views``)
 
 The drop is measured with the same bump feed points as the base's, and the
-macro powers scaled to 1 GHz (3.333, 0.889 and 0.667 mW). The grade's figures
-come from its whole sign-off run in ``runs/016_speed_grade_1ghz.rst``.
+macro powers scaled to 1 GHz (3.333, 0.889 and 0.667 mW). The figures of
+both columns come from the whole sign-off runs of run 028.
 
 Four-lane derivative
 --------------------
@@ -621,8 +588,8 @@ The four-lane derivative is the base revision with the level-bus fix
 scan and port budgets are those of the base, so the same constraints and
 chip wiring serve it, but the outline and pin positions are its own and it
 does not drop into the base's slot. The distributor hands TU ``t`` to lane
-``t mod 4``. Its figures come from the whole sign-off run of
-``runs/020_four_lane_release.rst`` under the release bars.
+``t mod 4``. Its figures come from its whole sign-off run and own checks in
+run 028.
 
 .. list-table::
    :header-rows: 1
@@ -645,7 +612,7 @@ does not drop into the base's slot. The distributor hands TU ``t`` to lane
    * - pins
      - 220 signal pins and the supplies ``VDD`` and ``VSS``
    * - synthesized and placed cells
-     - 74,277 and 90,404, 22,360 flops
+     - 74,814 and 92,498, 22,424 flops
    * - throughput on 32x32 TUs
      - 0.920 coefficients per cycle per lane, against a floor of 0.90
 
@@ -678,8 +645,8 @@ does not drop into the base's slot. The distributor hands TU ``t`` to lane
 ``make four-lane-check-pin-order`` checks the routed DEF against
 ``flow/pin_order.txt``. Reset behaves as in the base (`Reset`_). Every
 flop except the two reset synchronizer flops and the 144 spare flops is a
-scan flop, in 16 chains. Chains 2, 5, 7, 10, 13 and 15 hold 1,398 flops and
-do not invert, and the other ten hold 1,397 flops and invert. The scan
+scan flop, in 16 chains. Chains 2, 5, 7, 10, 13 and 15 hold 1,402 flops and
+do not invert, and the other ten hold 1,401 flops and invert. The scan
 shift simulation of ``make four-lane-checks`` shifted every chain with these
 lengths and polarities.
 
@@ -687,8 +654,8 @@ Clock
 ~~~~~
 
 The port budgets count from the mean clock arrival at the registers, as in
-the base (`Clock and port budgets`_). The derivative's tree is about 60 ps
-longer than the base's, so balance the chip's tree for it separately.
+the base (`Clock and port budgets`_). The derivative has a tree of its own,
+so balance the chip's tree for it separately.
 
 .. list-table:: Clock at the registers, from the ``clk`` pin
    :header-rows: 1
@@ -699,21 +666,20 @@ longer than the base's, so balance the chip's tree for it separately.
      - TT
      - FF
    * - mean arrival (sign-off)
-     - 327.0 ps
-     - 242.0 ps
-     - 194.2 ps
-   * - insertion range over every clock pin, macros and gates included
-       (clock report)
-     - 289 to 393 ps
-     - 214 to 289 ps
-     - 171 to 230 ps
+     - 273.0 ps
+     - 200.1 ps
+     - 159.6 ps
+   * - insertion range over the registers and SRAMs (clock report)
+     - 233 to 334 ps
+     - 172 to 244 ps
+     - 136 to 194 ps
    * - port registers off the mean (sign-off)
-     - 9.1 ps
+     - 11.0 ps
      - 7.5 ps
-     - 10.0 ps
+     - 10.1 ps
 
-Sign-off gives 22.3 ps of skew across the registers and a worst clock slew
-of 26.2 ps at TT. The upper end of each insertion range is the clock pins
+Sign-off gives 32.5 ps of skew across the registers and a worst clock slew
+of 22.4 ps at TT. The upper end of each insertion range is the clock pins
 of the macros, which the tree reaches last.
 
 Power
@@ -729,23 +695,23 @@ x = 39.2, 87.8 and 136.4 um), each column five bumps high. No ``VSS``
 column reaches the east 36 um of the die, which holds lane 3's column, and
 the worst drop of both rails lies there.
 
-.. list-table:: Power and static drop, workload run at TT, functional mode
+.. list-table:: Power and static drop, workload run at TT, functional mode (run 028)
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - value
    * - power
-     - 89.3 mW
+     - 89.0 mW
    * - of which the macros
      - 56.3 mW, with 3.0, 0.8 and 0.6 mW added per 256x128, 128x64 and
        64x64 macro
    * - of which the clock network
-     - 10.7 mW
+     - 10.3 mW
    * - of which the other registers and the logic
-     - 13.6 and 8.7 mW
+     - 13.6 and 8.9 mW
    * - leakage, within the above
-     - 1.7 mW
+     - 1.8 mW
    * - worst drop, ``VDD``
      - 2.01% (14.1 mV) at lane 3's rate table, (172.1, 35.5) um
    * - worst drop, ``VSS``
@@ -765,15 +731,12 @@ Views
 the corners of the grade's drive and load range, ``HB1xp67_ASAP7_75t_R`` to
 ``BUFx12f_ASAP7_75t_L`` into 1 to 64 fF, so every port check of the
 delivered models lies at least 2.00 ps below flat at all four corners of
-that range and at every corner of the process. At the constraints' own
-driver and load the checks lie 2.2 to 26.0 ps below flat. Outside the range
-they can read optimistic: with ``INVxp33_ASAP7_75t_R`` on every input and
-16 fF loads, input setup reads up to 9.0 ps above flat. If your drivers or
-loads lie outside the range, keep that margin at the top or time the ports
-flat with the block's netlist and SPEF.
-``make four-lane-views-fault`` sees each view check fail on a bad view of
-the derivative. ``make four-lane-handoff`` gathers the routed database,
-DEF, GDS, synthesized and routed netlists, the views, the sign-off
+that range and at every corner of the process. Outside the range they can
+read optimistic. If your drivers or loads lie outside the range, keep a
+margin at the top or time the ports flat with the block's netlist and SPEF.
+``make four-lane-views-fault`` checks that each view check fails on a bad
+view of the derivative. ``make four-lane-handoff`` gathers the routed
+database, DEF, GDS, synthesized and routed netlists, the views, the sign-off
 configuration with its limits and bump file, the whole run's report, the
 pin-order file, a manifest with the lane count and the hashes of the RTL
 copy that synthesis read into ``build/four_lane/handoff``.
@@ -793,19 +756,21 @@ Recovered layout
 ~~~~~~~~~~~~~~~~
 
 The recovered layout (configuration ``brocket_rdoq_4lane-recovered``) is
-the derivative's netlist on release 1.3's placement, with the clock tree,
-the repairs and the routing built again by the scripts in ``recovered/``.
-Its outline, pins, pin order, scan chains, spare cells, grid and bump feed
-points are 1.3's, so everything above holds for it except the clock, the
-power and the views below. ``make recovered-compare`` shows the macros,
-grid, taps, spares and chains equal to 1.3's placement.
+the derivative's netlist on the derivative's placement, with the clock
+tree, the repairs and the routing built again by the scripts in
+``recovered/``. Its outline, pins, pin order, scan chains, spare cells, grid
+and bump feed points are the derivative's, so everything above holds for it
+except the clock, the power and the views below. ``make recovered-compare``
+shows the macros, grid, taps, spares and chains equal to the derivative's
+placement (run 028). It carries 1,812 hold cells, 2.12% of its placed
+cells, where the derivative carries 8,074 (8.73%).
 
 Each SRAM is clocked through a buffer of its own from the first buffer
 below its lane's clock gate, so it runs only while its lane runs and is
-clocked before its port registers. The tree is shorter than 1.3's, so
-balance the chip's tree for this layout separately.
+clocked before its port registers. The tree differs from the derivative's,
+so balance the chip's tree for this layout separately.
 
-.. list-table:: Clock of the recovered layout, from the ``clk`` pin
+.. list-table:: Clock of the recovered layout, from the ``clk`` pin (run 028)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -814,33 +779,28 @@ balance the chip's tree for this layout separately.
      - TT
      - FF
    * - mean arrival at the registers (sign-off)
-     - 281.8 ps
-     - 205.5 ps
-     - 163.3 ps
-   * - insertion range over every clock pin, macros and gates included
-       (clock report)
-     - 189 to 333 ps
-     - 139 to 242 ps
-     - 111 to 192 ps
-   * - spread over every clock pin (clock report; 1.3: 103.9, 75.1,
-       59.0 ps)
-     - 144.1 ps
-     - 102.8 ps
-     - 81.1 ps
-   * - SRAMs before the mean of their port registers
-     - 44 to 77 ps
-     - 32 to 57 ps
-     - 25 to 46 ps
+     - 282.6 ps
+     - 206.8 ps
+     - 165.0 ps
+   * - insertion range over the registers and SRAMs (clock report)
+     - 198 to 333 ps
+     - 146 to 245 ps
+     - 117 to 196 ps
+   * - spread over the registers and SRAMs (clock report; derivative:
+       100.1, 71.5, 58.0 ps)
+     - 134.7 ps
+     - 98.7 ps
+     - 79.2 ps
    * - port registers off the mean, worst corner (sign-off)
-     - 22.4 ps
+     - 27.3 ps
      -
      -
 
-Sign-off gives 49.4 ps of skew across the registers and a worst clock slew
-of 34.0 ps. The port registers lie within sign-off's bound of 55.6 ps, as
-in 1.3, though further from the mean (1.3: 10.0 ps).
+Sign-off gives 54.3 ps of skew across the registers and a worst clock slew
+of 32.0 ps. The port registers lie within sign-off's bound of 55.6 ps,
+though further from the mean than the derivative's (11.0 ps).
 
-.. list-table:: Power of the recovered layout, workload run at TT, functional mode
+.. list-table:: Power of the recovered layout, workload run at TT, functional mode (run 028)
    :header-rows: 1
    :widths: 50 50
 
@@ -851,33 +811,28 @@ in 1.3, though further from the mean (1.3: 10.0 ps).
    * - of which the macros
      - 56.3 mW
    * - of which the clock network
-     - 9.1 mW, 7.9 mW of it in the tree's buffers
+     - 9.0 mW
    * - of which the other registers and the logic
      - 13.6 and 8.3 mW
    * - worst drop, ``VSS``
-     - 2.22% (15.5 mV) at lane 3's rate table
+     - 2.22% (15.6 mV) at lane 3's rate table
 
 ``make recovered-views`` writes the recovered layout's views to
 ``build/four_lane_recovered/views/recovered`` with the rules, constraints
-and drive and load range of 1.3's views, and ``make recovered-views-fault``
-sees the same six faults on them. The tree moves the layout's early
-clock-to-output arcs, which the constraints derate by 0.95 for hold, so
-the margin step moves those arcs 1/0.95 as far (``--early-derate`` of
-``scripts/liberty_margin.py``). Every port check of the delivered models
-then lies at least 2.00 ps below flat at the four corners of the range, and
-2.0 to 18.4 ps below flat at the constraints' own driver and load. Outside
-the range they can read optimistic: with ``INVxp33_ASAP7_75t_R`` on every
-input and 16 fF loads, input setup reads up to 6.8 ps above flat. The LEF
-equals 1.3's.
+and drive and load range of the derivative's views, and ``make
+recovered-views-fault`` checks the same six faults on them. The tree moves
+the layout's early clock-to-output arcs, which the constraints derate by
+0.95 for hold, so the margin step moves those arcs 1/0.95 as far
+(``--early-derate`` of ``scripts/liberty_margin.py``).
 
-``make recovered-handoff`` gathers the same 21 files as 1.3's package into
-``build/four_lane_recovered/handoff``, under ``recovered/`` in place of
-``four/``, once the whole sign-off run's report exists. The manifest adds
-the line ``layout    clock tree, repair and routing rebuilt on the
-placement of release 1.3``, and the target fails when the DEF handed off is
-release 1.3's.
+``make recovered-handoff`` gathers the same 21 files as the derivative's
+package into ``build/four_lane_recovered/handoff``, under ``recovered/`` in
+place of ``four/``, once the whole sign-off run's report exists. The
+manifest adds the line ``layout    clock tree, repair and routing rebuilt on
+the derivative's placement``, and the target fails when the DEF handed off
+is release 1.3's.
 
-The recovered views carry the same ``rst_n`` constraints as 1.3's.
+The recovered views carry the same ``rst_n`` constraints as the derivative's.
 
 .. list-table:: ``rst_n`` in the recovered views
    :header-rows: 1
@@ -893,7 +848,7 @@ The recovered views carry the same ``rst_n`` constraints as 1.3's.
      - one ``setup_rising`` arc to ``clk``, and no hold, recovery or removal
        arc
    * - wrapper timing
-     - setup below flat in every mode and corner, and no hold check
+     - setup timed against flat in every mode and corner, and no hold check
 
 No hold check is given. ``rst_n`` reaches only the D pin of the first
 synchronizer flop, through one input buffer, so a change inside its hold
@@ -965,10 +920,11 @@ south-west corner. Group ``N`` stands in column ``N mod 7`` and row
      - 198.56
 
 The cells of a group fill the free sites nearest its grid point, so beside
-the macros a group's centre lies up to 10.4 um away from it. The centre of
-every group is given in ``reports/3_place_spare_groups.txt`` of each
-revision's layout folder. No design cell lies farther than 20.7 um from a
-group centre (19.6 um in the final), against a limit of 30 um.
+the macros a group's centre lies up to 8.1 um away from it (run 028). The
+centre of every group is given in ``reports/3_place_spare_groups.txt`` of
+each revision's layout folder. No design cell lies farther than 19.2 um
+from a group centre (19.8 um in the final, run 028), against a limit of
+30 um.
 
 The cells of group ``N`` are named ``spare_gN_<master>_<i>``, for example
 ``spare_g22_NOR2x1_0``. Every data input of a group is tied low through the
@@ -1057,77 +1013,20 @@ and early clock-to-output arcs of outputs are moved, each by the largest gap
 over the modes, and the moved arcs are listed in
 ``wrapper/shifts_<corner>.txt`` of the same folder.
 
-.. list-table:: Port slack of the model minus the flat layout, closest port (ps)
-   :header-rows: 1
-   :widths: 24 19 19 19 19
-
-   * - check
-     - raw, base SS
-     - raw, final SS
-     - delivered, base
-     - delivered, final
-   * - input setup
-     - +2.7
-     - +4.4
-     - -2.0
-     - -2.0
-   * - input hold
-     - +26.7
-     - +26.3
-     - -2.0
-     - -2.0
-   * - output setup
-     - +15.8
-     - +15.3
-     - -2.1
-     - -2.1
-   * - output hold
-     - -7.7
-     - -5.8
-     - -3.7
-     - -2.9
-   * - ``rst_n`` bound
-     - +223.4
-     - +218.9
-     - -2.0
-     - -2.0
-
-A positive figure is optimism of the model. The delivered columns give the
-port closest to flat over every corner and mode. Every port check of the
-delivered models reads at least 2.0 ps less slack than the flat layout, and
-the port closest to flat of each bus and check lies 2.0 to 7.8 ps below it.
-The raw models read the ``rst_n`` bound so much better because their setup
-arc already takes off the clock latency that the bound ignores. The
-table gives the views of the 1.0 layouts (stage ``6_final``). The views of
-the 1.1 layouts (stage ``8_eco``), made in the release run of
-``runs/014_release_1_1.rst``, keep every port check below flat as well: the
-closest port of each bus and check lies 2.0 to 7.6 ps below it in the base
-and 2.0 to 5.8 ps in the final, and the raw models read the ``rst_n`` bound
-223.6 and 219.1 ps above it.
-
-The margin of the 1.1 views is set at the driver and load of the
-constraints (``BUFx2_ASAP7_75t_L`` and 4 fF). The views target times
-them again at the corners of a drive and load range, with one driver on
-every input and one load on every output. They stay at or below flat
-timing on every port check from ``BUFx2_ASAP7_75t_R`` to
-``BUFx8_ASAP7_75t_L`` into 1 to 64 fF: the closest check lies 1.28 ps
-below flat in the base and 0.24 ps in the final. Outside that range they
-can read optimistic. With ``HB1xp67_ASAP7_75t_R`` on every input the
-base's input setup and hold read up to 5.30 ps above flat, and with
-``BUFx12f_ASAP7_75t_L`` the final's ``rst_n`` bound reads 0.16 ps above it
-at FF. If your drivers lie outside that range, keep that margin at the top
-or time the ports flat, with the block's netlist and SPEF. The earlier
-trial on the 1.0 base models, up to 12.8 ps optimistic on ``scan_out``
-with 16 fF loads, does not hold for the 1.1 views, whose outputs stay
-below flat up to 64 fF.
+The views of the base and final revisions are margined at the driver and
+load of the constraints (``BUFx2_ASAP7_75t_L`` and 4 fF) and at the four
+corners of a drive and load range, ``BUFx2_ASAP7_75t_R`` to
+``BUFx8_ASAP7_75t_L`` into 1 to 64 fF, with one driver on every input and
+one load on every output. Outside that range they can read optimistic. If
+your drivers or loads lie outside it, keep a margin at the top or time the
+ports flat, with the block's netlist and SPEF.
 
 The grade's margin step counts the corners of a wider range as well,
 ``HB1xp67_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_L`` into 1 to 64 fF, so
 every port check of its delivered models lies at least 2.00 ps below flat
 at all four corners (``build/grade/views/grade/wrapper_range/summary.txt``).
-That margin costs pessimism at the constraints' own point: there the
-grade's input checks lie up to 8.8 ps below flat. Points inside the range
-were not timed, and the range's corners were checked only by the wrapper.
+Points inside the range are not timed, and the range's corners are checked
+only by the wrapper.
 
 ``rst_n`` has no hold check in the models, and none in the flat timing
 either, whose constraints declare hold from ``rst_n`` false because the
@@ -1137,39 +1036,42 @@ chip needs on ``rst_n`` must therefore be timed flat.
 Checked and not checked
 -----------------------
 
-The release 1.1 layouts (stage ``8_eco``) passed the whole sign-off under
-the release bars in ``runs/014_release_1_1.rst``, with every own check and
-the compare of both layouts, and their figures are those of
-``runs/013_level_pause_eco.rst``. The runs below judged the release 1.0
-layouts, the routed stage ``6_final``, before the spare cells and the
-metal-only change. The whole
-sign-off of both revisions passed under the release bars in
-``runs/011_release.rst``, with the project's own checks and the compare of
-both layouts. Earlier runs of ``runs/009_acs_loop_and_port_buffers.rst``
-judged the same layouts without the function group. The figures below are
-the same in all of them.
+Run 028 judged the layouts of both revisions by whole sign-off runs, with
+every own check, the frame compare of both layouts, the clock balance and
+the measurement of hold cells, SRAM clocks and power. The base passed
+(SIGNOFF PASS, 30 checks and 4 of 4 goals). The final passed 29 checks and
+failed its power goal alone, 67.82 mW against 67.7 mW. The miss stands in
+the pending list (``tb/pending``), so the final's sign-off runs give
+SIGNOFF OPEN. Run 028 did not build the views or the hand-off packages.
 
-.. list-table::
+.. list-table:: Sign-off figures (run 028)
    :header-rows: 1
    :widths: 50 25 25
 
    * - figure
-     - base, run 011
-     - final, run 011
+     - base
+     - final
    * - setup slack, func, SS
-     - +26.7 ps
-     - +26.2 ps
+     - +28.9 ps
+     - +31.0 ps
    * - hold slack, func, FF
-     - +8.4 ps
-     - +8.4 ps
+     - +5.6 ps
+     - +5.1 ps
    * - setup slack, shift, SS
-     - +1,059 ps
-     - +1,034 ps
+     - +1,043 ps
+     - +1,063 ps
+   * - placed cells
+     - 63,889
+     - 66,467
    * - routed cell area
-     - 11,961 um2
-     - 12,228 um2
-
-In the same release run, ``make views check-views wrapper-timing handoff``
-built the views of both layouts, found their pins equal across LEF,
-Liberty, netlist and DEF and the two abstracts' pins identical, met every
-port check in the wrapper, and gathered 36 files in ``build/handoff``.
+     - 11,533 um2
+     - 11,837 um2
+   * - utilization (sign-off)
+     - 54.23%
+     - 55.17%
+   * - SLVT share of the cells (own check)
+     - 5.8%
+     - 7.3%
+   * - hold cells (own measurement)
+     - 1,490 (2.33% of placed cells)
+     - 1,467 (2.21%)

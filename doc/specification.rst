@@ -675,8 +675,8 @@ about four points by the routed layout. Later RTL changes need a reason from
 a report, a review or a failing test.
 
 The synthesis bound on the ACS loop, added after the freeze, grew the base
-netlist from 53,778 to 56,893 cells, so the same outline now holds 52.0% at
-the floorplan and 52.6% at placement.
+netlist from 53,778 to 56,893 cells. The base netlist now has 57,223 cells,
+and the same outline holds 53.1% at placement (run 028).
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -701,20 +701,17 @@ outline, rows, macros, taps, pin shapes, the order of
    * - figure
      - base
      - final
-   * - synthesized cells
-     - 56,893
-     - 58,537
-   * - utilization at the floorplan (floorplan check)
-     - 51.83%
-     - 52.57%
-   * - utilization at placement (floorplan check)
-     - 52.64%
-     - 53.52%
+   * - synthesized cells (run 028)
+     - 57,223
+     - 58,658
+   * - utilization at placement (floorplan check, run 028)
+     - 53.12%
+     - 53.93%
 
 The requirements expect about 54,000 cells and 55% at the start. The third
 candidate needs only one more residual, squarer, escape product and compare
-per lane, 2.9% more cells and 1.5% more cell area rather than 8%, so the
-final starts at 52.6%. No logic is added to reach a size.
+per lane, 2.5% more cells rather than 8%, so the final places at 53.9%. No
+logic is added to reach a size.
 
 .. code-block:: text
 
@@ -765,15 +762,14 @@ may change it.
 Spare cells
 -----------
 
-The routed layout of each revision carries spare cells, so that a late logic
-change can be made in metal alone. They are added by the stage ``7_spares``
-(``flow/spares.tcl``, settings ``SPARE_*`` in ``flow/flow.mk``), which runs
-after ``6_final``. It takes the fill out, places the spares in free sites
-with no existing cell moved, routes the new nets incrementally and puts the
-fill back. A change of spare cells is then made in the stage ``8_eco``
-(``flow/metal_eco.tcl``), which may only reconnect cells and is the
-sign-off layout (``LAYOUT_STAGE``). The first such change is the level-bus
-fix of design review item LF-3.
+Every layout carries groups of spare cells, so that a late logic change can
+be made in metal alone. The placement stage adds them after scan stitching
+and ahead of the clock tree (``grade/place.tcl``, which runs
+``grade/spare_groups.tcl`` after the flow's placement, settings ``SPARE_*``
+in ``flow/flow.mk``). The spares take free sites of the legal placement,
+and no design cell is moved. A change of spare cells is made later on the
+routed database by a script that may only reconnect cells. No layout of the
+build carries such a change.
 
 Mix
 ~~~
@@ -829,14 +825,14 @@ Each group holds 17 spares and a tie cell, all LVT:
      - 49
      - the group's tie cell, not a spare
 
-The 833 spares are 1.46% of the 56,893 cells of the synthesized base
-netlist, within the plan's aim of 1 to 2%. The kit has no MUX2 cell, so a
+The 833 spares are 1.46% of the 57,223 cells of the synthesized base netlist
+(run 028), within the plan's aim of 1 to 2%. The kit has no MUX2 cell, so a
 2:1 mux is built from ``AO22x1`` and one inverter of the group.
 
-The mix follows the block's own logic, counted by function in the
+The mix follows the block's own logic, counted by function in release 1.0's
 synthesized base netlist:
 
-.. list-table:: Cells of the synthesized base netlist by function
+.. list-table:: Cells of release 1.0's synthesized base netlist by function
    :header-rows: 1
    :widths: 50 25 25
 
@@ -885,21 +881,20 @@ reads registers through their inverted outputs, because ``SDFH`` has only
 up 9 of the 17 spares, and three inverters match the inverters' large share.
 A typical late change adds one term to an existing condition, which is one
 ``AO21`` or ``OA21``, so the AO and OA share is kept by one ``AO21``, one
-``OA21`` and one ``AO22``. The level-bus change of LF-3 takes three ``NOR2``,
-one ``NAND2``, two ``INV``, one ``AO21`` and one ``OA21`` in each lane. One
-``AND2`` stands for the 5.9% of AND gates, and an OR is made of ``NOR2`` and
-``INV``.
+``OA21`` and one ``AO22``. The level-bus change of LF-3, made in spare cells
+in release 1.1, took three ``NOR2``, one ``NAND2``, two ``INV``, one
+``AO21`` and one ``OA21`` in each lane. One ``AND2`` stands for the 5.9% of
+AND gates, and an OR is made of ``NOR2`` and ``INV``.
 
 A third of the block is flops, so every group holds two. They are
 ``SDFHx1``, the flop as the design uses it. Of the 17,429 scan flops of
-the routed base, 17,002 are LVT ``SDFHx1`` and the others larger or SLVT,
-and no flop has an asynchronous reset, because every unit resets
-synchronously.
-Buffers are 0.1% of the synthesized netlist, but the routed base holds
-10,005 after the clock tree, repair and hold fixing, and a changed net may
-have to reach a group up to 30 um away, so every group holds two
-``BUFx2``. Adders and XOR gates are left out, because a change to the
-arithmetic needs more cells than a group holds.
+release 1.0's routed base, 17,002 were LVT ``SDFHx1`` and the others larger
+or SLVT. No flop has an asynchronous reset, because every unit resets
+synchronously. Buffers are 0.1% of the synthesized netlist, but release
+1.0's routed base held 10,005 after the clock tree, repair and hold fixing,
+and a changed net may have to reach a group up to 30 um away, so every group
+holds two ``BUFx2``. Adders and XOR gates are left out, because a change to
+the arithmetic needs more cells than a group holds.
 
 Grid
 ~~~~
@@ -908,40 +903,71 @@ The 49 groups stand on a grid of 7 columns and 7 rows. One column runs down
 the middle of the west strip. Each lane column, from the strip or the
 previous lane's macros to the east edge of the lane's own macros, holds two,
 at a quarter and at three quarters of its width. The row pitch of 30 um
-(``SPARE_PITCH_Y``) gives 7 rows over the core, 30.55 um apart. Each cell of
-a group takes the free site nearest the group's grid point, in the rows up
-to 15 um above and below it (``SPARE_MAX_DISTANCE``). Beside the macros a
-group's centre can therefore lie up to 10.4 um from its grid point. The
-stage writes the grid point and the centre of every group to
-``reports/7_spares_groups.txt`` of each layout.
+(``SPARE_PITCH_Y``) gives 7 rows over the core, 30.55 um apart. At four
+lanes the same rule gives 9 columns and 8 rows, 72 groups. Each cell of a
+group takes the free site nearest the group's grid point, in the rows up to
+15 um above and below it (``SPARE_MAX_DISTANCE``). Beside the macros a
+group's centre can therefore lie several um from its grid point (up to
+8.1 um in the base and final layouts of run 028). The placement writes the
+grid point and the centre of every group to
+``reports/3_place_spare_groups.txt`` of each layout.
 
 Every design cell must lie within 30 um of the nearest group centre
-(``SPARE_MAX_DISTANCE_CELL``), and the stage fails otherwise. The farthest
-lies 20.7 um from a group in the base and 19.6 um in the final revision.
+(``SPARE_MAX_DISTANCE_CELL``). The placement fails otherwise, and the own
+check ``spare-distance`` holds the routed layout to the same limit.
+
+.. list-table:: Spare groups and the farthest design cell from a group centre (run 028)
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - layout
+     - groups
+     - cells with ties
+     - farthest design cell
+   * - base
+     - 49
+     - 882
+     - 19.2 um
+   * - final
+     - 49
+     - 882
+     - 19.8 um
+   * - 1 GHz grade
+     - 49
+     - 882
+     - 19.4 um
+   * - four-lane derivative
+     - 72
+     - 1,296
+     - 18.5 um
+   * - recovered derivative
+     - 72
+     - 1,296
+     - 18.5 um
 
 Connections
 ~~~~~~~~~~~
 
 Every data input of a group is tied low through the group's own
 ``TIELOx1``, and every output is left open. The ``D``, ``SI`` and ``SE``
-pins of a spare flop are tied the same way, and its ``CLK`` joins the leaf
-net of the clock tree whose driver is nearest. The spare flops are therefore
-clocked and timed like the design's registers, and a change can use them
-without new clock wiring. They hang on 66 of the 1,234 leaves in the base
-and on 64 of the 1,238 in the final revision, and those leaves are routed
-again. Note that most of them lie behind a clock gate (64 in the base, 63 in
-the final), so such a spare flop is clocked only while its gate is open.
+pins of a spare flop are tied the same way, and its ``CLK`` is joined to the
+net of the ``clk`` port before the clock tree is built. The tree therefore
+clocks every spare flop from an ungated leaf, like the design's registers,
+and a change can use them without new clock wiring and without an open
+clock gate. The own check ``spare-clocks`` traces each spare flop to an
+ungated leaf (98 in a three-lane layout, 144 at four lanes).
 
 Every spare, tie cell and tie net is held dont_touch, and the spares are
 placed FIRM, so that no later repair resizes, moves or removes them. The
-stage runs after scan stitching, so the spare flops are in no scan chain.
-They and the two synchronizer flops are the only flops outside the chains.
+groups are placed after scan stitching, so the spare flops are in no scan
+chain. They and the two synchronizer flops are the only flops outside the
+chains.
 
 The cells of group ``N`` are named ``spare_gN_<master>_<i>`` (for example
 ``spare_g22_NOR2x1_0``), its tie cell ``spare_gN_tie`` and its tie net
 ``spare_gN_tie_lo``. The groups are numbered row by row from the south-west
-corner, so group ``N`` stands in column ``N mod 7`` and row
-``floor(N / 7)``.
+corner, so in a three-lane layout group ``N`` stands in column ``N mod 7``
+and row ``floor(N / 7)``.
 
 A change that the spares cannot express is made by placing new cells into
 free sites, with no existing cell moved. The function that was lacking then
@@ -1029,18 +1055,15 @@ holds for the grade but these items.
        ``fakeram7_128x64``, ``fakeregfile_64x64``), the 900 MHz figures
        scaled by 1.111
    * - outline, pins, pin order, M8, M9 and supply pins
-     - those of the released base; the grid below M8 may differ
-   * - spare flops
-     - clocked from ungated clock, so placed before the clock tree
+     - those of the base revision; the grid below M8 may differ
    * - function
      - the base's with three lanes; the final revision's third candidate
        is not part of the grade
 
 The grade's RTL is ``rtl/`` with a patch of its own where the timing needs
-one, on a copy, so the released revisions keep their inputs. An RTL change
-keeps the ACS at one cycle per coefficient and is proved equal to
-``rtl/`` where the latency is unchanged. The grade met 1.000 ns without
-one.
+one, on a copy, so the base and final revisions keep their inputs. An RTL
+change keeps the ACS at one cycle per coefficient and is proved equal to
+``rtl/`` where the latency is unchanged. The grade met 1.000 ns without one.
 
 Four-lane derivative
 --------------------
@@ -1107,14 +1130,14 @@ there.
 Recovered layout of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's derivative carries 8,209 hold buffers and a tree of BUFx12f
-at every level. Two causes account for most of them. The SRAMs were the
-last clock pins the tree reached, so their 50 ps hold time fell on every
-address, write-data and enable input, and hold was repaired three times,
-twice on estimates, with both corners loaded. The recovered layout removes
-those causes on the same netlist and placement, as a configuration of its
-own (``signoff/brocket_rdoq_4lane_recovered.toml``), and 1.3 stays as
-released.
+The recovered layout takes the derivative's netlist and placement and
+builds the clock tree, the repairs and the routing again, as a
+configuration of its own (``signoff/brocket_rdoq_4lane_recovered.toml``).
+Its plan answers release 1.3's derivative, which carried 8,209 hold buffers
+and a tree of BUFx12f at every level. Two causes accounted for most of
+them. The SRAMs were the last clock pins the tree reached, so their 50 ps
+hold time fell on every address, write-data and enable input, and hold was
+repaired three times, twice on estimates, with both corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -1123,8 +1146,9 @@ released.
    * - item
      - plan
    * - start
-     - 1.3's placement database before the clock tree, so netlist,
-       outline, pins, macros, grid, bumps, spares and chains are 1.3's
+     - the derivative's placement database before the clock tree, so
+       netlist, outline, pins, macros, grid, bumps, spares and chains are
+       the derivative's
    * - clock tree
      - BUFx12f at the root; the levels between sized by load from BUFx4f
        to BUFx12f; BUFx8 driving the register clusters at a 50 ps slew aim
@@ -1137,28 +1161,28 @@ released.
        setup at SS stays at +25 ps or more
    * - hold repair
      - once, after detailed routing, on the extraction read for each
-       corner, to the flow's 3 ps plus the 5 ps by which the flow reads
-       hold better than sign-off on 1.3's layout, only at ends below that;
-       the kit's HB delay cells allowed
+       corner, to the flow's 3 ps plus the 5 ps by which the flow read
+       hold better than sign-off on release 1.3's layout, only at ends
+       below that; the kit's HB delay cells allowed
    * - own goals
      - at most 3,000 hold cells, at most 86,000 placed cells and at most
        88.3 mW on run 020's workload; every target of the derivative still
        met, hold at 0 ps or more at every corner and mode
 
-The 88.3 mW rests on the removed cells' own power in run 020: 0.51 mW for
-the hold buffers and 9.51 mW for the tree's buffers, of which sizing by
-level recovers more than the 1 mW asked.
+The 88.3 mW rests on the removed cells' own power in release 1.3's layout
+(run 020): 0.51 mW for the hold buffers and 9.51 mW for the tree's buffers,
+of which sizing by level recovers more than the 1 mW asked.
 
-Recovered base and final revisions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Layouts of the base and final revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's base and final layouts carry 6,542 and 6,649 hold cells
-(``runs/024_released_layouts_measured.rst``), more than half of them on
-SRAM inputs, because every SRAM was clocked 11 to 36 ps after its port
-registers. Both revisions are laid out again from their fixed-RTL netlists
-in 1.1's frame, each as a configuration of its own
-(``signoff/brocket_rdoq_recovered.toml``,
-``signoff/brocket_rdoq_final_recovered.toml``), and 1.1 stays as released.
+Both revisions are laid out from their RTL in release 1.1's frame by the
+recipe of the recovered derivative, as the configurations
+``signoff/brocket_rdoq.toml`` and ``signoff/brocket_rdoq_final.toml``. The
+recipe answers release 1.1's layouts, which carried 6,542 and 6,649 hold
+cells (``runs/024_released_layouts_measured.rst``), more than half of them
+on SRAM inputs, because every SRAM was clocked 11 to 36 ps after its port
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -1167,12 +1191,13 @@ in 1.1's frame, each as a configuration of its own
    * - item
      - plan
    * - frame
-     - 1.1's outline, rows, macros, taps, pins, pin order, grid on M1 to M9
-       and bump feed points, read from each revision's ``8_eco`` layout
+     - outline, rows, macros, taps, pins and pin order from
+       ``flow/frame/``, written from release 1.1's base layout; the grid on
+       M1 to M9 and the bump feed points are 1.1's
    * - new
      - placement, spare groups before the tree with every spare flop on
-       the ungated clock, 16 chains in 1.1's scan pin order, tree, repairs
-       and routing
+       the clock port's net, 16 chains in 1.1's scan pin order, tree,
+       repairs and routing
    * - clock tree
      - the recovered derivative's, chosen again by trial on the base and
        taken by the final; both revisions' mean arrival at their port
@@ -1184,9 +1209,11 @@ in 1.1's frame, each as a configuration of its own
        stays at +25 ps or more
    * - hold repair
      - once, after detailed routing, on the extraction read for each
-       corner, to the flow's 3 ps plus each revision's measured 4.5 ps, with
-       the constraints read again first
+       corner, to the flow's 3 ps plus the 4.5 ps by which the flow read
+       hold better than sign-off on each revision's release 1.1 layout,
+       with the constraints read again first
    * - own goals
-     - hold cells at most 0.35 H (2,289 and 2,327), placed cells at most
-       1.1's less 0.4 H (67,133 and 68,973), workload power at most 67.0
-       and 67.7 mW; every target of the specification still met
+     - placed cells at most release 1.1's count less 0.4 of its hold cells
+       (67,133 and 68,973), workload power at most 67.0 and 67.7 mW, and
+       for the final at most 61,400 synthesized cells; every target of the
+       specification still met

@@ -1,16 +1,18 @@
 # Layout compare of the recovered derivative
 
-# The recovered derivative starts from a copy of release 1.3's placement
-# and rebuilds the clock tree, repair and routing, so its routed layout
-# must keep 1.3's outline, rows, macros, grid, taps, spare cells and scan
-# chains. A is the reference and B the layout under test.
+# The recovered derivative starts from a copy of the derivative's
+# placement and rebuilds the clock tree, repair and routing, so its routed
+# layout must keep that placement's outline, rows, macros, grid, taps,
+# spare cells and scan chains. A is the reference and B the layout under
+# test.
 RECOVERED_DIR ?= build/four_lane_recovered
 RECOVERED_COMPARE_DIR := $(RECOVERED_DIR)/compare
 RECOVERED_COMPARE_A ?= build/four_lane/flow/3_place.odb
 RECOVERED_COMPARE_B ?= $(RECOVERED_DIR)/flow/6_final.odb
 RECOVERED_COMPARE_SCRIPTS := recovered/compare_layouts.tcl recovered/compare_listings.py recovered/layout_fault.tcl
 
-# Counts of 1.3's placement: 72 spare groups of 17 cells and a tie each
+# Counts of the derivative's placement: 72 spare groups of 17 cells and a
+# tie each
 RECOVERED_COMPARE_CHAINS ?= 16
 RECOVERED_COMPARE_SPARES ?= 1224
 RECOVERED_COMPARE_TIES ?= 72

@@ -1,9 +1,10 @@
 # Recovered four-lane derivative
 
-# The recovered layout starts from release 1.3's placement before the clock
-# tree, so the RTL copy, netlist, outline, pins, macros, grid, spares and
-# chains stay 1.3's. Only the clock tree, the repairs and the routing are
-# built again, by the stage scripts in recovered/, in a folder of its own.
+# The recovered layout starts from the derivative's placement before the
+# clock tree, so the RTL copy, netlist, outline, pins, macros, grid, spares
+# and chains stay the derivative's. Only the clock tree, the repairs and the
+# routing are built again, by the stage scripts in recovered/, in a folder
+# of its own.
 ifndef FOUR_MAKE
 $(error recovered/recovered.mk must be included after four_lane/four_lane.mk)
 endif
@@ -73,8 +74,8 @@ endif
 
 .PHONY: recovered-cts recovered-route recovered-layout
 
-# Stage that builds 1.3's placement first; give it empty to run trials side
-# by side on a placement that stands
+# Stage that builds the derivative's placement first; give it empty to run
+# trials side by side on a placement that stands
 RECOVERED_START ?= four-lane-place
 
 recovered-cts: $(RECOVERED_START)
@@ -111,8 +112,8 @@ recovered-report: grade/trial_report.tcl
 	grep -E '^(trial|class|cells|setup|port)' $(RECOVERED_DIR)/report/$(RECOVERED_REPORT_STAGE)/trial_report.log
 
 # Own checks of the recovered layout, in folders of their own
-# The x-propagation check reads only the RTL copy, which is 1.3's, so it
-# runs with the derivative's checks alone.
+# The x-propagation check reads only the RTL copy, which is the
+# derivative's, so it runs with the derivative's checks alone.
 RECOVERED_CHECK_MAKE = $(RECOVERED_MAKE) CHECKS_DIR=$(RECOVERED_DIR)/checks XPROP_DIR=$(RECOVERED_DIR)/xprop \
 	PINS_DIR=$(RECOVERED_DIR)/pins EQUIV_DIR=$(RECOVERED_DIR)/equiv ROUTED_GOLDEN=$(FOUR_SYNTH_DIR)/$(TOP).v \
 	ROUTED_RTL_HINTS=$(FOUR_SYNTH_DIR)/run/hints

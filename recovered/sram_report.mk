@@ -1,4 +1,4 @@
-# SRAM clocks and power groups of release 1.3 and the recovered layout
+# SRAM clocks and power groups of the derivative's two layouts
 
 RECOVERED_SRAM_REPORT_DIR := $(RECOVERED_DIR)/sram_report
 RECOVERED_SRAM_REPORT_FAULT_DIR := $(RECOVERED_DIR)/sram_report_fault
@@ -10,12 +10,13 @@ RECOVERED_RELEASED_SIGNOFF := build/signoff/$(TOP)_4lane
 RECOVERED_SRAM_REPORT_THREADS := 4
 RECOVERED_SRAM_REPORT_CORNERS := SS TT FF
 RECOVERED_SRAMS ?= 12
-# Layouts to report on: before is release 1.3, after the recovered layout.
+# Layouts to report on: before is the derivative's layout, after the
+# recovered layout.
 # Give before alone while the recovered layout has no sign-off run.
 RECOVERED_REPORT_LAYOUTS ?= before after
 # Labels of both layouts, and the layout that reports as before. Another
 # layout can take its place, with its own stage and constraints.
-RECOVERED_BEFORE_LABEL ?= 1.3
+RECOVERED_BEFORE_LABEL ?= four-lane
 RECOVERED_AFTER_LABEL ?= recovered
 RECOVERED_BEFORE_FLOW ?= $(FOUR_FLOW_DIR)
 RECOVERED_BEFORE_CONFIG ?= $(FOUR_CONFIG)
@@ -38,7 +39,7 @@ recovered_stage_option = $(if $(filter-out 6_final,$(RECOVERED_MEASURED_STAGE)),
 recovered_need_signoff = $(foreach layout,$(RECOVERED_REPORT_LAYOUTS),\
 	test -f $(call recovered_signoff,$(layout))/report.json || { echo "$(1): $(call recovered_signoff,$(layout))\
 	holds no finished sign-off run of the $(call recovered_label,$(layout)) layout; give RECOVERED_REPORT_LAYOUTS=before\
-	to report on release 1.3 alone"; exit 1; };)
+	to report on the derivative's layout alone"; exit 1; };)
 
 .PHONY: recovered-sram-report recovered-sram-report-fault recovered-power-share recovered-power-share-fault
 
@@ -76,7 +77,7 @@ recovered-sram-report: $(RECOVERED_SRAM_REPORT_SCRIPTS)
 		$(call recovered_sram_layouts,$(RECOVERED_REPORT_LAYOUTS)))
 
 # Expect the SRAM report to fail on faulty inputs
-# Each case links the sessions of recovered-sram-report, or release 1.3's
+# Each case links the sessions of recovered-sram-report, or the derivative's
 # sign-off files, and replaces one of them with a spoiled copy.
 # Arguments: folder, sign-off folder.
 recovered_sram_link = ( for corner in $(RECOVERED_SRAM_REPORT_CORNERS); do \
@@ -134,7 +135,7 @@ recovered-power-share: recovered/power_share.py
 	$(call recovered_power_share,$(RECOVERED_POWER_SHARE_DIR),$(call recovered_power_layouts,$(RECOVERED_REPORT_LAYOUTS)))
 
 # Expect the power groups to fail on faulty inputs
-# Each case links release 1.3's sign-off report and instance power and
+# Each case links the derivative's sign-off report and instance power and
 # spoils the power table.
 # Arguments: folder.
 recovered_power_link = ( mkdir -p $(1)/power && ln -s $(abspath $(RECOVERED_RELEASED_SIGNOFF))/report.json $(1)/ \

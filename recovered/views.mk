@@ -1,9 +1,9 @@
 # Views and hand-off of the recovered derivative
 
 # The views are built by the rules of the released views in the recovered
-# sub-make, under the revision name recovered, from release 1.3's
-# constraints and over its drive and load range, so they differ from 1.3's
-# only by the routed layout that they are written from.
+# sub-make, under the revision name recovered, from the derivative's
+# constraints and over its drive and load range, so they differ from the
+# derivative's only by the routed layout that they are written from.
 ifndef RECOVERED_MAKE
 $(error recovered/views.mk must be included after recovered/recovered.mk)
 endif
@@ -17,8 +17,8 @@ RECOVERED_MODE_SDC_DIR := $(RECOVERED_VIEWS_DIR)/sdc/modes
 RECOVERED_REPORT := $(RECOVERED_SIGNOFF_DIR)/report.json
 # Threads of each router session, fixed because the machine is shared
 RECOVERED_VIEWS_THREADS := 4
-# Manifest line that tells the package apart from release 1.3's
-RECOVERED_LAYOUT_LINE := clock tree, repair and routing rebuilt on the placement of release 1.3
+# Manifest line that tells the package apart from the derivative's
+RECOVERED_LAYOUT_LINE := clock tree, repair and routing rebuilt on the derivative's placement
 
 # Early cell delay derate of the constraints
 # The recovered tree moves early clock-to-output arcs, which the first
@@ -59,8 +59,8 @@ recovered-views-fault: recovered-views-sdc
 	@echo "recovered-views-fault: $(words $(FOUR_VIEWS_FAULTS)) faults found on the recovered views"
 
 # Hand-off of the recovered derivative, after its whole sign-off run
-# Synthesis and the RTL copy are release 1.3's, so the synthesized netlist
-# and the RTL list come from 1.3's folders.
+# Synthesis and the RTL copy are the derivative's, so the synthesized
+# netlist and the RTL list come from the derivative's folders.
 recovered-handoff: recovered-views
 	@test -s $(RECOVERED_REPORT) || { echo "recovered-handoff: waiting on the whole sign-off run of" \
 	    "$(RECOVERED_CONFIG), since $(RECOVERED_REPORT) is missing"; exit 1; }
