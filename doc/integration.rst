@@ -829,7 +829,7 @@ the layout's early clock-to-output arcs, which the constraints derate by
 package into ``build/four_lane_recovered/handoff``, under ``recovered/`` in
 place of ``four/``, once the whole sign-off run's report exists. The
 manifest adds the line ``layout    clock tree, repair and routing rebuilt on
-the derivative's placement``, and the target fails when the DEF handed off
+the placement of the derivative``, and the target fails when the DEF handed off
 is release 1.3's.
 
 The recovered views carry the same ``rst_n`` constraints as the derivative's.

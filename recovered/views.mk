@@ -18,7 +18,7 @@ RECOVERED_REPORT := $(RECOVERED_SIGNOFF_DIR)/report.json
 # Threads of each router session, fixed because the machine is shared
 RECOVERED_VIEWS_THREADS := 4
 # Manifest line that tells the package apart from the derivative's
-RECOVERED_LAYOUT_LINE := clock tree, repair and routing rebuilt on the derivative's placement
+RECOVERED_LAYOUT_LINE := clock tree, repair and routing rebuilt on the placement of the derivative
 
 # Early cell delay derate of the constraints
 # The recovered tree moves early clock-to-output arcs, which the first
