@@ -722,8 +722,8 @@ the worst drop of both rails lies there.
 If your ``VSS`` bumps can reach the east edge, the drop there falls. If
 they lie elsewhere than the file gives, the drop above no longer holds.
 
-Views
-~~~~~
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make four-lane-views`` writes the views of the derivative to
 ``build/four_lane/views/four`` with the same files and rules as the base's
@@ -1042,7 +1042,12 @@ the measurement of hold cells, SRAM clocks and power. The base passed
 (SIGNOFF PASS, 30 checks and 4 of 4 goals). The final passed 29 checks and
 failed its power goal alone, 67.82 mW against 67.7 mW. The miss stands in
 the pending list (``tb/pending``), so the final's sign-off runs give
-SIGNOFF OPEN. Run 028 did not build the views or the hand-off packages.
+SIGNOFF OPEN. Run 028 built the views of all five configurations: the view
+check (222 of 222 pins with the DEF's shapes and layers, delays ordered SS
+over TT over FF), the wrapper timing and the wrapper range passed on each,
+every port check of the delivered models lying at least 2.00 ps below flat
+at the four corners of its range, and each view fault target found its six
+faults. Its hand-off packages hold 21 files (19 for the grade).
 
 .. list-table:: Sign-off figures (run 028)
    :header-rows: 1

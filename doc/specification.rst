@@ -354,6 +354,10 @@ increments the malformed count of the status word exactly once.
      - entries are written as they arrive; missing ones keep their value and
        surplus beats are discarded up to ``coef_last``, or up to the next
        beat with ``coef_first``, which starts the next packet
+   * - a status packet with payload beats
+     - the status word is queued, and the payload beats are discarded up to
+       ``coef_last``, or up to the next beat with ``coef_first``, which
+       starts the next packet
 
 Padding beats are generated one a cycle while ``coef_ready`` is low, so a
 TU cut short at beat 200 of 256 holds the bus for 56 cycles.

@@ -258,3 +258,143 @@ always valid and the sinks always ready:
 ``throughput-fault`` (size 4, three lanes counted as two) and
 ``drain-fault`` (a settling window of one TU, a cycle limit of 2,000) fail
 as they should.
+
+Views and hand-off
+------------------
+
+In the working build, after the sign-off runs and one target at a time:
+``make base-recovered-views``, ``final-recovered-views``, ``grade-views``,
+``four-lane-views`` and ``recovered-views`` passed (3.7, 6.0, 6.5, 5.9 and
+5.0 minutes). On each, the view check found 222 of 222 pins with the DEF's
+shapes and layers and every delay ordered SS over TT over FF, the wrapper
+timing passed, and the wrapper range put every port check of the delivered
+models at least 2.00 ps below flat at the four corners of its range (over
+``BUFx2_ASAP7_75t_R`` to ``BUFx8_ASAP7_75t_L`` for the revisions,
+``HB1xp67_ASAP7_75t_R`` to ``BUFx12f_ASAP7_75t_L`` for the grade and both
+four-lane layouts, into 1 and 64 fF). Each ``-views-fault`` target found its
+six faults. The hand-off targets gathered 21 files for each revision and
+both four-lane layouts and 19 for the grade. ``make recovered-handoff``
+first stopped on a quote in its new manifest line ("the derivative's
+placement"), which its own check passes to grep in single quotes; the line
+now reads "the placement of the derivative" (commit ``dc170a6``), and the
+target then passed.
+
+CI
+--
+
+``make ci`` (``.ci/run``) in a fresh clone of ``dc170a6`` with an empty
+home passed every step in 509 s, while the fresh clone below ran its whole
+``make signoff`` beside it. It now places the base revision's layout in
+1.1's committed frame and runs the proof of its placed netlist, its early
+sign-off and the floorplan check there (``base-recovered-early``, which
+also passed in the working build).
+
+Fresh clone
+-----------
+
+A fresh clone of ``4883924`` (the commit that records the figures above),
+with ``build/`` a link to an empty folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` on the 15-core, 47 GB machine: exit 0 in 5,989 s
+(99.8 minutes), used memory at most 33.6 GiB (sampled every 20 s, at minute
+11, while the base's run and two own-check units ran side by side). Beside
+it, the working build ran the views, hand-offs and view faults of all five
+configurations (minutes 3 to 35), and another clone ran CI (minutes 37 to
+46).
+
+.. code-block:: text
+
+   schedule: unit, start and length in minutes, exit status
+   schedule: layout-final                         0.0     1.9  0
+   schedule: layout-base                          0.0     1.9  0
+   schedule: layout-four                          0.0     2.8  0
+   schedule: layout-grade                         1.9     2.2  0
+   schedule: final-recovered-checks               1.9    11.6  0
+   schedule: signoff-base                         2.8    19.5  0
+   schedule: base-recovered-checks                4.1    11.7  0
+   schedule: layout-recovered                    13.4     3.4  0
+   schedule: grade-checks                        15.8     9.0  0
+   schedule: four-lane-checks                    16.9    12.3  0
+   schedule: recovered-checks                    22.3    12.3  0
+   schedule: revisions-balance                   24.8     0.0  0
+   schedule: signoff-four                        24.8    24.8  0
+   schedule: signoff-final                       49.6    15.5  0
+   schedule: signoff-recovered                   65.1    20.0  0
+   schedule: signoff-grade                       85.1    14.4  0
+   schedule: 16 units in 99.5 minutes
+
+   SIGNOFF PASS brocket_rdoq: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS brocket_rdoq_4lane: 31 passed; not applicable: antenna, rebuilt, levels
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail power_mw: 67.824 (at most 67.7) [open: 67.82 mW against 67.7 (run 028; 67.78 in run 025 after three attempts): the 98 spare flops on t
+   SIGNOFF OPEN brocket_rdoq-final (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS brocket_rdoq_4lane-recovered: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS brocket_rdoq_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every configuration was judged under the release bars but the final
+revision, which ``FINAL_SIGNOFF_FLAGS`` runs without them while its power
+goal stands in ``tb/pending``; it gave SIGNOFF OPEN on that goal alone. The
+record check passed on 16 of 16 figures of each, and the frozen check
+(outline, pins and pin order against ``flow/frame/``) passed on each. Every
+own check and the clock balance passed. The netlists, DEFs and layout
+pictures of all five configurations are byte-identical to the working
+build's. The base's run, in short:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  structure    6 of 6 items passed, 93 s
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  bench        15 of 15 items passed, 113 s
+   PASS  coverage     3 of 3 items passed, 130 s
+   PASS  frozen       3 of 3 items passed, 247 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  placement    4 of 4 items passed, 339 s
+   PASS  electrical   13 of 13 items passed, 363 s
+   PASS  parasitics   3 of 3 items passed, 367 s
+   PASS  corners      11 of 11 items passed, 373 s
+   PASS  slack        36 of 36 items passed, 382 s
+   PASS  mutants      2 of 2 items passed, 421 s
+   PASS  crossings    4 of 4 items passed, 429 s
+   PASS  grid         7 of 7 items passed, 429 s
+   PASS  macros       15 of 15 items passed, 460 s
+   PASS  lvs          7 of 7 items passed, 545 s
+   PASS  exceptions   3 of 3 items passed, 848 s
+   PASS  clocks       10 of 10 items passed, 849 s
+   PASS  constrained  19 of 19 items passed, 849 s
+   PASS  sdc          20 of 20 items passed, 849 s
+   PASS  gatesim      24 of 24 items passed, 922 s
+   PASS  power        3 of 3 items passed, 933 s
+   PASS  routing      5 of 5 items passed, 982 s
+   PASS  drc          3 of 3 items passed, 985 s
+   PASS  rtl          7 of 7 items passed, 1093 s
+   PASS  ir           2 of 2 items passed, 1145 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 8 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS brocket_rdoq: 31 passed; not applicable: antenna, rebuilt, levels
+
+The reports of these five runs were copied into the working build, whose
+layouts are the same files, and the hand-off targets gathered the packages
+again, so each manifest carries its release-bar verdict: SIGNOFF PASS on
+the base, the grade and both four-lane layouts, SIGNOFF OPEN on the final.
+
+The layout pictures of run 028 are ``doc/images/run028/`` (base, final,
+grade, four_lane, four_lane_recovered); ``doc/images/layout.png`` is the
+base's.
+
+Open
+----
+
+- The final revision's power goal, 67.824 mW against 67.7 mW
+  (``tb/pending``).
+- Thinnest margins: hold at FF +4.7 ps on the recovered derivative and
+  +5.1 ps on the final; the recovered derivative's clock skew 54.3 ps
+  against sign-off's 55.6 ps; the clock balance at SS 4.75 ps against 5 ps;
+  the base's power 0.057 mW under its goal.
+- The grade's hold cells were not counted by an own report.
+- The SRAM views are typical only: macro paths, power and drop are
+  estimates.

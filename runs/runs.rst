@@ -420,3 +420,25 @@ blank cell was not recorded by that run.
      - 11,544 (routed, recovered base)
      - 32,610
      - ``027_release_1_5.rst``
+   * - last CG in AVS2's zig-zag CG order; all five layouts built again and signed off
+     - whole sign-off of five with ``--record``, four PASS, final on its power goal
+     - +28.9 (sign-off, base)
+     - 0
+     - +5.6 (sign-off, base)
+     - 0
+     - 0
+     - 63,889 (placed, base)
+     - 11,533 (routed, base)
+     - 32,610
+     - ``028_zigzag_cg_order.rst``
+   * - fresh clone of ``4883924``, all five configurations
+     - ``make signoff --release`` in 99.8 min, four PASS, final OPEN on its power goal
+     - +28.9 (sign-off, base)
+     - 0
+     - +5.6 (sign-off, base)
+     - 0
+     - 0
+     - 63,889 (placed, base)
+     - 11,533 (routed, base)
+     - 32,610
+     - ``028_zigzag_cg_order.rst``
