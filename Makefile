@@ -236,6 +236,7 @@ ci-grade: grade-rtl
 .PHONY: ci-revisions
 ci-revisions:
 	$(MAKE) --no-print-directory schedule-times-fault
+	$(MAKE) --no-print-directory reset-tables-fault
 
 # CI steps in groups that share no file, side by side
 # Every make below a group runs its targets one at a time. The recovered
@@ -253,6 +254,7 @@ ci-rtl:
 	$(MAKE) CI_SERIAL=1 ci-final
 	$(MAKE) CI_SERIAL=1 ci-grade
 	$(MAKE) CI_SERIAL=1 ci-revisions
+	$(MAKE) CI_SERIAL=1 reset-tables-3
 
 ci-base:
 	$(MAKE) CI_SERIAL=1 base-recovered-place
@@ -263,6 +265,7 @@ ci-four-lane-placed:
 
 ci-four-lane-group: ci-four-lane-placed
 	$(MAKE) CI_SERIAL=1 ci-four-lane
+	$(MAKE) CI_SERIAL=1 reset-tables-4
 
 ci-recovered-group: ci-four-lane-placed
 	$(MAKE) CI_SERIAL=1 ci-recovered RECOVERED_START=
@@ -304,6 +307,7 @@ include flow/views.mk
 include grade/grade.mk
 include four_lane/four_lane.mk
 include tests/throughput.mk
+include tests/reset_tables.mk
 include four_lane/views.mk
 include four_lane/hold_buffers.mk
 include recovered/recovered.mk

@@ -81,6 +81,11 @@ recorded in ``runs/``.
        the minimum reset length counts the gate's latch.
      - Every bench run starts with a reset of exactly the minimum length,
        and the gate-level runs start from random and all-ones states.
+       ``make reset-tables`` reads the lambda table, whose gate opens for
+       reset, in TUs after a reset that follows a lambda load, with no new
+       load; the design's bench loads every table after a reset before any
+       TU with a nonzero scale, so it does not see a lambda table kept
+       through reset.
    * - DR-08
      - A TU that ended early or ran long made the lane read another TU's
        groups, or shifted the TU order.
