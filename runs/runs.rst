@@ -442,3 +442,14 @@ blank cell was not recorded by that run.
      - 11,533 (routed, base)
      - 32,610
      - ``028_zigzag_cg_order.rst``
+   * - lambda table after reset: own bench on the RTL and on the one-line fault
+     - bench and CI; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``029_lambda_reset_bench.rst``
